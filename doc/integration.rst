@@ -24,8 +24,8 @@ VDD, VSS        1.2 V    8 pairs (sg13g2_IOPadVdd,     Core cells, SRAMs, PHY di
                          sg13g2_IOPadVss)
 IOVDD, IOVSS    3.3 V    4 pairs (sg13g2_IOPadIOVdd,   Pad ring drivers and receivers
                          sg13g2_IOPadIOVss)
-phyN_avdd,      1.2 V    2 pairs for each PHY          PHY analog supply only, 30 mA for each macro
-phyN_avss                (sg13g2_IOPadAnalog)
+PHYn_AVDD,      1.2 V    2 pairs for each PHY          PHY analog supply only, 30 mA for each macro
+PHYn_AVSS                (sg13g2_IOPadAnalog)
 ==============  =======  ============================  ================================================
 
 The core supply pairs are spread over all four sides (2 west, 1 south, 2 east

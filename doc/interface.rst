@@ -21,24 +21,23 @@ IEC 62439-3 (HSR).
 
 The chip ports are listed below in lead order. Leads are numbered from the top
 of the west side, anticlockwise. The supply leads are given in the Lockyer-QBOX
-specification, section 12.
+specification, section 12. Leads 4, 7, 13 and 16 (west) and 45, 48, 54 and 57
+(east) are the PHYs' analog supply pads (PHY1_AVSS, PHY1_AVDD, PHY1_AVDD,
+PHY1_AVSS, PHY2_AVSS, PHY2_AVDD, PHY2_AVDD, PHY2_AVSS); like every supply pad
+they carry no logic port.
 
 ==============  =====  ===================  =====  ====  ====================================================
 Port            Dir.   Pad cell             Side   Lead  Function
 ==============  =====  ===================  =====  ====  ====================================================
-phy1_avss[1]    inout  sg13g2_IOPadAnalog   West   4     Analog ground of u_phy1, lane 1 half
 phy1_tx1n       inout  sg13g2_IOPadAnalog   West   5     Ring 1 port 1 serial transmit, negative
 phy1_tx1p       inout  sg13g2_IOPadAnalog   West   6     Ring 1 port 1 serial transmit, positive
-phy1_avdd[1]    inout  sg13g2_IOPadAnalog   West   7     Analog 1.2 V of u_phy1, lane 1 half
 phy1_rx1n       inout  sg13g2_IOPadAnalog   West   8     Ring 1 port 1 serial receive, negative
 phy1_rx1p       inout  sg13g2_IOPadAnalog   West   9     Ring 1 port 1 serial receive, positive
 phy1_refclk     in     sg13g2_IOPadIn       West   10    25 MHz reference of u_phy1
 phy1_rx0n       inout  sg13g2_IOPadAnalog   West   11    Ring 1 port 0 serial receive, negative
 phy1_rx0p       inout  sg13g2_IOPadAnalog   West   12    Ring 1 port 0 serial receive, positive
-phy1_avdd[0]    inout  sg13g2_IOPadAnalog   West   13    Analog 1.2 V of u_phy1, lane 0 half
 phy1_tx0n       inout  sg13g2_IOPadAnalog   West   14    Ring 1 port 0 serial transmit, negative
 phy1_tx0p       inout  sg13g2_IOPadAnalog   West   15    Ring 1 port 0 serial transmit, positive
-phy1_avss[0]    inout  sg13g2_IOPadAnalog   West   16    Analog ground of u_phy1, lane 0 half
 scan_in[0]      in     sg13g2_IOPadIn       South  22    Scan chain 0 input
 scan_in[1]      in     sg13g2_IOPadIn       South  23    Scan chain 1 input
 scan_in[2]      in     sg13g2_IOPadIn       South  24    Scan chain 2 input
@@ -54,19 +53,15 @@ scan_out[0]     out    sg13g2_IOPadOut30mA  South  35    Scan chain 0 output
 scan_out[1]     out    sg13g2_IOPadOut30mA  South  36    Scan chain 1 output
 scan_out[2]     out    sg13g2_IOPadOut30mA  South  37    Scan chain 2 output
 scan_out[3]     out    sg13g2_IOPadOut30mA  South  38    Scan chain 3 output
-phy2_avss[0]    inout  sg13g2_IOPadAnalog   East   45    Analog ground of u_phy2, lane 0 half
 phy2_tx0p       inout  sg13g2_IOPadAnalog   East   46    Ring 2 port 2 serial transmit, positive
 phy2_tx0n       inout  sg13g2_IOPadAnalog   East   47    Ring 2 port 2 serial transmit, negative
-phy2_avdd[0]    inout  sg13g2_IOPadAnalog   East   48    Analog 1.2 V of u_phy2, lane 0 half
 phy2_rx0p       inout  sg13g2_IOPadAnalog   East   49    Ring 2 port 2 serial receive, positive
 phy2_rx0n       inout  sg13g2_IOPadAnalog   East   50    Ring 2 port 2 serial receive, negative
 phy2_refclk     in     sg13g2_IOPadIn       East   51    25 MHz reference of u_phy2
 phy2_rx1p       inout  sg13g2_IOPadAnalog   East   52    Ring 2 port 3 serial receive, positive
 phy2_rx1n       inout  sg13g2_IOPadAnalog   East   53    Ring 2 port 3 serial receive, negative
-phy2_avdd[1]    inout  sg13g2_IOPadAnalog   East   54    Analog 1.2 V of u_phy2, lane 1 half
 phy2_tx1p       inout  sg13g2_IOPadAnalog   East   55    Ring 2 port 3 serial transmit, positive
 phy2_tx1n       inout  sg13g2_IOPadAnalog   East   56    Ring 2 port 3 serial transmit, negative
-phy2_avss[1]    inout  sg13g2_IOPadAnalog   East   57    Analog ground of u_phy2, lane 1 half
 sts[4]          out    sg13g2_IOPadOut30mA  North  65    Alarm: OR of the ALARM register
 sts[3]          out    sg13g2_IOPadOut30mA  North  66    Lane of port 3 in sync
 sts[2]          out    sg13g2_IOPadOut30mA  North  67    Lane of port 2 in sync

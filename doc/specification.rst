@@ -417,6 +417,19 @@ Each port's core logic runs on its own gated copy of clk_core, which is on
 while the port is enabled or held in reset. Every clock passes a test mux that
 selects clk_scan when test_mode is 1.
 
+In shift mode clk_scan reaches the core registers through the core mux, the
+trunk, the H-tree and the tree below the taps, and the SPI, receive and
+transmit registers through their own muxes and short trees. On r09 the core
+registers were clocked about 2.3 ns after the SPI registers at the slow corner,
+and the paths between them missed hold by up to 2.1 ns. The physical flow
+therefore takes clk_scan into each of the seven other muxes through four delay
+cells (about 0.58 ns each at the slow corner and 0.26 ns at the fast one); the
+func mode does not use that input. The scan ports are timed from the scan_clk
+edge at its pin, with 0 ns minimum input delay, while the registers' clock
+arrives 2 to 4.1 ns after it, so scan_en passes seven delay cells at the root of
+its fanout tree before it reaches any scan flop, and the shift mode is repaired
+for setup and hold in a step of its own after the tree (run record r10).
+
 9. Resets
 =========
 
@@ -533,7 +546,9 @@ and status on the north. Each side holds its pads at a 100 um lead pitch
 centred between the corners, with I/O filler between them. Lanes and the PHYs'
 analog supply use sg13g2_IOPadAnalog, digital inputs sg13g2_IOPadIn and outputs
 sg13g2_IOPadOut30mA. The pad-to-lead list is given below (VDD and VSS are the
-core supply, IOVDD and IOVSS the pad ring supply).
+core supply, IOVDD and IOVSS the pad ring supply, PHYn_AVDD and PHYn_AVSS
+the analog supply of PHY n). Supply pads have no logic port: the netlist
+leaves their pad pins open, and the layout joins them to their supply nets.
 
 ====  =====  ============  ==================  ====================
 Lead  Side   Signal        Pad instance        Cell
@@ -541,19 +556,19 @@ Lead  Side   Signal        Pad instance        Cell
 1     West   IOVDD         u_pad_iovdd_w0      sg13g2_IOPadIOVdd
 2     West   VDD           u_pad_vdd_w0        sg13g2_IOPadVdd
 3     West   VSS           u_pad_vss_w0        sg13g2_IOPadVss
-4     West   phy1_avss[1]  u_pad_phy1_avss1    sg13g2_IOPadAnalog
+4     West   PHY1_AVSS     u_pad_phy1_avss1    sg13g2_IOPadAnalog
 5     West   phy1_tx1n     u_pad_phy1_tx1n     sg13g2_IOPadAnalog
 6     West   phy1_tx1p     u_pad_phy1_tx1p     sg13g2_IOPadAnalog
-7     West   phy1_avdd[1]  u_pad_phy1_avdd1    sg13g2_IOPadAnalog
+7     West   PHY1_AVDD     u_pad_phy1_avdd1    sg13g2_IOPadAnalog
 8     West   phy1_rx1n     u_pad_phy1_rx1n     sg13g2_IOPadAnalog
 9     West   phy1_rx1p     u_pad_phy1_rx1p     sg13g2_IOPadAnalog
 10    West   phy1_refclk   u_pad_phy1_refclk   sg13g2_IOPadIn
 11    West   phy1_rx0n     u_pad_phy1_rx0n     sg13g2_IOPadAnalog
 12    West   phy1_rx0p     u_pad_phy1_rx0p     sg13g2_IOPadAnalog
-13    West   phy1_avdd[0]  u_pad_phy1_avdd0    sg13g2_IOPadAnalog
+13    West   PHY1_AVDD     u_pad_phy1_avdd0    sg13g2_IOPadAnalog
 14    West   phy1_tx0n     u_pad_phy1_tx0n     sg13g2_IOPadAnalog
 15    West   phy1_tx0p     u_pad_phy1_tx0p     sg13g2_IOPadAnalog
-16    West   phy1_avss[0]  u_pad_phy1_avss0    sg13g2_IOPadAnalog
+16    West   PHY1_AVSS     u_pad_phy1_avss0    sg13g2_IOPadAnalog
 17    West   VDD           u_pad_vdd_w1        sg13g2_IOPadVdd
 18    West   VSS           u_pad_vss_w1        sg13g2_IOPadVss
 19    West   IOVSS         u_pad_iovss_w0      sg13g2_IOPadIOVss
@@ -582,19 +597,19 @@ Lead  Side   Signal        Pad instance        Cell
 42    East   IOVSS         u_pad_iovss_e0      sg13g2_IOPadIOVss
 43    East   VSS           u_pad_vss_e0        sg13g2_IOPadVss
 44    East   VDD           u_pad_vdd_e0        sg13g2_IOPadVdd
-45    East   phy2_avss[0]  u_pad_phy2_avss0    sg13g2_IOPadAnalog
+45    East   PHY2_AVSS     u_pad_phy2_avss0    sg13g2_IOPadAnalog
 46    East   phy2_tx0p     u_pad_phy2_tx0p     sg13g2_IOPadAnalog
 47    East   phy2_tx0n     u_pad_phy2_tx0n     sg13g2_IOPadAnalog
-48    East   phy2_avdd[0]  u_pad_phy2_avdd0    sg13g2_IOPadAnalog
+48    East   PHY2_AVDD     u_pad_phy2_avdd0    sg13g2_IOPadAnalog
 49    East   phy2_rx0p     u_pad_phy2_rx0p     sg13g2_IOPadAnalog
 50    East   phy2_rx0n     u_pad_phy2_rx0n     sg13g2_IOPadAnalog
 51    East   phy2_refclk   u_pad_phy2_refclk   sg13g2_IOPadIn
 52    East   phy2_rx1p     u_pad_phy2_rx1p     sg13g2_IOPadAnalog
 53    East   phy2_rx1n     u_pad_phy2_rx1n     sg13g2_IOPadAnalog
-54    East   phy2_avdd[1]  u_pad_phy2_avdd1    sg13g2_IOPadAnalog
+54    East   PHY2_AVDD     u_pad_phy2_avdd1    sg13g2_IOPadAnalog
 55    East   phy2_tx1p     u_pad_phy2_tx1p     sg13g2_IOPadAnalog
 56    East   phy2_tx1n     u_pad_phy2_tx1n     sg13g2_IOPadAnalog
-57    East   phy2_avss[1]  u_pad_phy2_avss1    sg13g2_IOPadAnalog
+57    East   PHY2_AVSS     u_pad_phy2_avss1    sg13g2_IOPadAnalog
 58    East   VSS           u_pad_vss_e1        sg13g2_IOPadVss
 59    East   VDD           u_pad_vdd_e1        sg13g2_IOPadVdd
 60    East   IOVDD         u_pad_iovdd_e0      sg13g2_IOPadIOVdd
@@ -621,6 +636,17 @@ Lead  Side   Signal        Pad instance        Cell
 ====  =====  ============  ==================  ====================
 
 Each side thus carries 19, 19, 19 and 14 pads, with 9 leads unused.
+
+Each serial lane joins its pad's pad pin straight to the PHY lane pin, with no
+series resistor, at the inner Metal3 port of the pad pin. The PHY's lane pins
+(Metal5) face the pads, and the 40 um between the pad cells and the core edge
+hold the core ring on the top metals and, beside the rows, its rail via
+stacks. The physical flow draws each lane there: Metal5 from the PHY pin to a
+column of its own, Metal4 along the column and Metal3 into the pad pin, 1 um
+wide, with up to 427 um of length on the longest lane (run record r10). The
+drawn shapes are kept as special wires while the routers run and become the
+lane nets' routed wiring afterwards, so that extraction and the checks see
+them.
 
 13. Power
 =========

@@ -113,8 +113,10 @@ proc add_via_array { swire name cut x0 y0 x1 y1 } {
 # ----------------------------------------------------------------------------
 
 # Each rail's PHY pin is a supply pin, so the rail stays the supply net that
-# pdn.tcl made for it. The pads' pad pins, their bond pads and the chip ports
-# are moved onto it from the netlist's signal nets. The router then leaves
+# pdn.tcl made for it. The pads' pad pins and their bond pads are joined to
+# it (the netlist leaves them open, as it does for the core supply pads; a
+# netlist that names them on signal nets has those nets moved onto the rail
+# with their ports). The router then leaves
 # the rail alone, and the database names every instance pin that the straps
 # join, which is what LVS compares.
 set rails {}
@@ -132,7 +134,19 @@ foreach {phy index} {u_phy1 1 u_phy2 2} {
         utl::error FLW 43 "Analog supply: no pad u_pad_phy${index}_${pin}${lead}"
       }
       set signal [[$pad findITerm pad] getNet]
-      if { $signal != "NULL" && $signal ne $net } {
+      if { $signal == "NULL" } {
+        # The netlist leaves the pad pin open (no logic port): the pad pin
+        # and the bond pad on it join the rail
+        set bond [$block findInst "IO_BOND_[$pad getName]"]
+        set iterms [list [$pad findITerm pad]]
+        if { $bond != "NULL" } {
+          lappend iterms [$bond findITerm pad]
+        }
+        foreach iterm $iterms {
+          $iterm connect $net
+          $iterm setSpecial
+        }
+      } elseif { $signal ne $net } {
         foreach iterm [$signal getITerms] {
           $iterm connect $net
           $iterm setSpecial
@@ -307,3 +321,189 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 47 "Analog supply: [llength $straps] straps, $removed core-grid stubs removed from their way"
+
+# ----------------------------------------------------------------------------
+# Serial lanes
+# ----------------------------------------------------------------------------
+
+# Each lane net joins a PHY lane pin (Metal5, on the PHY's pad-facing edge,
+# which stands on the core edge) to the inner Metal3 port of its analog
+# pad's pad pin. The pad flow marks these nets special, as it does every net
+# of a bond pad, and the router skips special nets; besides, the global
+# router reaches the pad pin at its outer port under the bond pad, through
+# the pad cell. So the lanes are drawn here, in the 40 um between the pad
+# cells and the core: Metal5 from the PHY pin to a column of its own, Metal4
+# along the column to the pad's height, Metal3 into the pad pin. Beside the
+# rows the core ring's rail via stacks fill most of that gap, so each column
+# is searched for among the clear ones, the longest lanes first. The shapes
+# are special wires until detailed routing is done, so the routers keep
+# clear of them; flow/lanes.tcl then turns them into the nets' routed
+# wiring for extraction.
+set lane_width      1.0
+set lane_space      0.5
+set lane_pin_depth  2.0
+set lane_pad_depth  0.25
+set lane_pins {lane0_txp lane0_txn lane0_rxp lane0_rxn lane1_txp lane1_txn lane1_rxp lane1_rxn}
+
+# Special shapes of every net in an x range, by metal layer; a via's box
+# stands for each of its two metal layers
+proc lane_obstacles { x0 x1 } {
+  array set boxes {Metal3 {} Metal4 {} Metal5 {}}
+  set levels {}
+  foreach name {Metal3 Metal4 Metal5} {
+    lappend levels $name [[$::tech findLayer $name] getRoutingLevel]
+  }
+  foreach net [$::block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire xMax] < $x0 || [$wire xMin] > $x1 } {
+          continue
+        }
+        set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$net getName]]
+        if { [$wire isVia] } {
+          set definition [$wire getTechVia]
+          if { $definition == "NULL" } {
+            set definition [$wire getBlockVia]
+          }
+          foreach {name level} $levels {
+            if { $definition == "NULL"
+                 || ([[$definition getBottomLayer] getRoutingLevel] <= $level
+                     && [[$definition getTopLayer] getRoutingLevel] >= $level) } {
+              lappend boxes($name) $box
+            }
+          }
+        } else {
+          set name [[$wire getTechLayer] getName]
+          if { [info exists boxes($name)] } {
+            lappend boxes($name) $box
+          }
+        }
+      }
+    }
+  }
+  return [array get boxes]
+}
+
+proc lane_clear { boxes x0 y0 x1 y1 space } {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $x0 - $space < $bx1 && $x1 + $space > $bx0 && $y0 - $space < $by1 && $y1 + $space > $by0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set half  [expr {[um $lane_width] / 2}]
+set space [um $lane_space]
+set lanes 0
+foreach phy_name {u_phy1 u_phy2} {
+  set phy [$block findInst $phy_name]
+  set records {}
+  foreach pin $lane_pins {
+    set iterm [$phy findITerm $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 48 "Lanes: $phy_name/$pin has no net"
+    }
+    set pad ""
+    foreach other [$net getITerms] {
+      if { [[[$other getInst] getMaster] getName] eq "sg13g2_IOPadAnalog" } {
+        set pad [$other getInst]
+      }
+    }
+    if { $pad eq "" } {
+      utl::error FLW 49 "Lanes: net [$net getName] has no analog pad"
+    }
+    lassign [pad_side $pad] edge direction
+    set pin_box [lindex [pin_boxes $iterm Metal5] 0]
+    # The inner Metal3 port is the one at the pad cell's inner edge
+    set pad_box ""
+    foreach box [pin_boxes [$pad findITerm pad] Metal3] {
+      if { abs([lindex $box 0] - $edge) < [um 1] || abs([lindex $box 2] - $edge) < [um 1] } {
+        set pad_box $box
+      }
+    }
+    if { $pin_box eq "" || $pad_box eq "" } {
+      utl::error FLW 50 "Lanes: no Metal5 pin on $phy_name/$pin or no inner Metal3 port on [$pad getName]"
+    }
+    set y_pin [expr {([lindex $pin_box 1] + [lindex $pin_box 3]) / 2}]
+    set reach [expr {abs(([lindex $pad_box 1] + [lindex $pad_box 3]) / 2 - $y_pin)}]
+    lappend records [list $reach $net $pad $edge $direction $pin_box $pad_box $y_pin]
+  }
+
+  # Obstacles in the gap between the pad cells and the core, once a side
+  lassign [lindex $records 0] - - - edge direction
+  set gap_lo [expr {min($edge, $edge + $direction * [um 42])}]
+  set gap_hi [expr {max($edge, $edge + $direction * [um 42])}]
+  array unset obstacles
+  array set obstacles [lane_obstacles $gap_lo $gap_hi]
+
+  foreach record [lsort -integer -decreasing -index 0 $records] {
+    lassign $record reach net pad edge direction pin_box pad_box y_pin
+    # Centre-line ends: inside the PHY pin, and inside the pad's port
+    if { $direction > 0 } {
+      set x_pin [expr {[lindex $pin_box 0] + [um $lane_pin_depth] - $half}]
+    } else {
+      set x_pin [expr {[lindex $pin_box 2] - [um $lane_pin_depth] + $half}]
+    }
+    set x_pad [expr {$edge - $direction * [um $lane_pad_depth] + $direction * $half}]
+    set centre [expr {([lindex $pad_box 1] + [lindex $pad_box 3]) / 2}]
+
+    set found 0
+    for {set offset 20.5} {$offset <= 39.0 && !$found} {set offset [expr {$offset + 0.25}]} {
+      set x_col [expr {$edge + $direction * [um $offset]}]
+      set m5_lo [expr {min($x_pin, $x_col) - $half}]
+      set m5_hi [expr {max($x_pin, $x_col) + $half}]
+      if { ![lane_clear $obstacles(Metal5) $m5_lo [expr {$y_pin - $half}] $m5_hi [expr {$y_pin + $half}] $space] } {
+        continue
+      }
+      set m3_lo [expr {min($x_pad, $x_col) - $half}]
+      set m3_hi [expr {max($x_pad, $x_col) + $half}]
+      for {set step 0} {$step < 240 && !$found} {incr step} {
+        foreach sign {1 -1} {
+          set y_pad [expr {$centre + $sign * $step * [um 0.05]}]
+          if { $y_pad - $half < [lindex $pad_box 1] || $y_pad + $half > [lindex $pad_box 3] } {
+            continue
+          }
+          if { ![lane_clear $obstacles(Metal3) $m3_lo [expr {$y_pad - $half}] $m3_hi [expr {$y_pad + $half}] $space] } {
+            continue
+          }
+          set y_lo [expr {min($y_pin, $y_pad) - $half}]
+          set y_hi [expr {max($y_pin, $y_pad) + $half}]
+          if { [lane_clear $obstacles(Metal4) [expr {$x_col - $half}] $y_lo [expr {$x_col + $half}] $y_hi $space] } {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if { !$found } {
+      utl::error FLW 51 "Lanes: no clear column and Metal3 height for [$net getName] into [$pad getName]"
+    }
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    set name [$net getName]
+    set shapes [list \
+      Metal5 $m5_lo [expr {$y_pin - $half}] $m5_hi [expr {$y_pin + $half}] \
+      Metal4 [expr {$x_col - $half}] $y_lo [expr {$x_col + $half}] $y_hi \
+      Metal3 $m3_lo [expr {$y_pad - $half}] $m3_hi [expr {$y_pad + $half}]]
+    foreach {layer x0 y0 x1 y1} $shapes {
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+      lappend obstacles($layer) [list $x0 $y0 $x1 $y1 $name]
+    }
+    foreach {cut y layers} [list Via4 $y_pin {Metal4 Metal5} Via3 $y_pad {Metal3 Metal4}] {
+      set box [list [expr {$x_col - $half}] [expr {$y - $half}] [expr {$x_col + $half}] [expr {$y + $half}]]
+      add_via_array $swire "${name}_[string tolower $cut]" $cut {*}$box
+      foreach layer $layers {
+        lappend obstacles($layer) [concat $box $name]
+      }
+    }
+    $net setSpecial
+    utl::info FLW 54 [format "Lane %-10s column %.2f um from the pad edge, %.1f um long" $name \
+      [expr {abs($x_col - $edge) / double($dbu)}] \
+      [expr {(abs($m5_hi - $m5_lo) + abs($y_hi - $y_lo) + abs($m3_hi - $m3_lo)) / double($dbu)}]]
+    incr lanes
+  }
+}
+utl::info FLW 55 "Lanes: $lanes lane nets drawn from the PHY pins to their pads"

@@ -238,8 +238,9 @@ foreach net {VDD VSS} {
   verdict "grid $net" [expr {!$grid_error}] [expr {$grid_error ? $grid_message : "connected"}]
 }
 
-# Each analog supply holds only its own PHY's pin, its two pads with their
-# bond pads and its two chip ports, and carries its own straps
+# Each analog supply holds only its own PHY's pin and its two pads with their
+# bond pads, has no chip port (a supply pad carries none), and carries its
+# own straps
 foreach {phy index} {u_phy1 1 u_phy2 2} {
   foreach rail {AVDD AVSS} {
     set net [$block findNet "PHY${index}_${rail}"]
@@ -258,7 +259,7 @@ foreach {phy index} {u_phy1 1 u_phy2 2} {
       lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set ports [lsort [lmap bterm [$net getBTerms] {$bterm getName}]]
-    set own [expr {[lsort $members] == $expected && $ports == [list "phy${index}_${pin}\[0\]" "phy${index}_${pin}\[1\]"]}]
+    set own [expr {[lsort $members] == $expected && [llength $ports] == 0}]
     set wires [llength [$net getSWires]]
     verdict "analog PHY${index}_${rail}" [expr {$own && $wires > 0}] \
       "pins {[lsort $members]}, ports {$ports}, [expr {$wires > 0 ? "strapped" : "no straps"}]"

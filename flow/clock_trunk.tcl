@@ -47,6 +47,7 @@ foreach phy {u_phy1 u_phy2} {
 lappend source_pins [[$block findInst u_pad_spi_sck] findITerm p2c]
 
 set mux_nets {}
+set other_muxes {}
 set core_root NULL
 foreach pin $source_pins {
   set net [$pin getNet]
@@ -64,11 +65,56 @@ foreach pin $source_pins {
       set core_mux  $inst
     } else {
       lappend mux_nets $out
+      lappend other_muxes $inst
     }
   }
 }
 if { $core_root == "NULL" } {
   utl::error FLW 301 "No clock mux behind u_phy1/clk_core_o"
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock legs
+# ----------------------------------------------------------------------------
+
+# In the shift mode scan_clk reaches every register through these muxes.
+# Behind the core mux it passes the trunk, the H-tree and the tree (2.0 ns
+# at the fast corner and about 2.3 ns more than the others at the slow one
+# on r09), behind the SPI, receive and transmit muxes only a short tree, so
+# the SPI registers stood 2.3 ns before the core's (shift port skew) and
+# their paths into core registers missed hold by up to 2.1 ns. Each of
+# those muxes takes scan_clk through a chain of delay cells (about 0.58 ns
+# each at the slow corner, 0.26 ns at the fast one), which the func mode
+# does not use. The remaining spread is left to the shift-mode hold repair
+# (flow/shift_repair.tcl).
+set scan_leg_cells 4
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set scan_legs 0
+foreach mux $other_muxes {
+  set pin [$mux findITerm A1]
+  set net [$pin getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 302 "Clock mux [$mux getName] has no scan clock on A1"
+  }
+  lassign [$mux getLocation] x y
+  $pin disconnect
+  set upstream $net
+  for {set k 1} {$k <= $scan_leg_cells} {incr k} {
+    set name "scan_leg${scan_legs}_delay$k"
+    set cell [odb::dbInst_create $block $delay_master $name]
+    [$cell findITerm A] connect $upstream
+    set upstream [odb::dbNet_create $block "${name}_clk"]
+    $upstream setSigType CLOCK
+    [$cell findITerm X] connect $upstream
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  $pin connect $upstream
+  puts "clock_trunk: [$mux getName] takes scan_clk through $scan_leg_cells delay cells"
+  incr scan_legs
+}
+if { $scan_legs != 7 } {
+  utl::error FLW 303 "Scan clock legs: $scan_legs muxes besides the core's, not 7"
 }
 
 # ----------------------------------------------------------------------------

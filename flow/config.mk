@@ -141,11 +141,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 # detailed route gains, and setup reads about 0.6 ns pessimistic there.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Antenna diodes go in after global routing and once more after detailed
-# routing, one round each, because every round after detailed routing
-# reroutes the chip.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna diodes go in after global routing (up to three rounds) and after
+# detailed routing (up to two, since every round there reroutes the chip).
+# One round each left 5 nets over the ratio on r09.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# The serial lanes, drawn at the floorplan as special wires, become their
+# nets' routed wiring once detailed routing is done (flow/lanes.tcl)
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/lanes.tcl
 
 # Plain fill only: the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

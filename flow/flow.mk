@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts route finish gds
+.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route finish gds
 
 # Setup repair on the legal placement; CI leaves it out (PLACE_REPAIR=0)
 PLACE_REPAIR ?= 1
@@ -41,10 +41,20 @@ place: flow-inputs
 	$(MAKE) --no-print-directory check-place
 
 # Clock trees, routing and the final database
+# The shift repair runs once for each tree database (its stamp is newer)
+SHIFT_STAMP := $(FLOW_RESULTS)/4_2_shift_repair.done
+
 cts: flow-inputs
 	$(ORFS) cts
+	@if [ ! -f $(SHIFT_STAMP) ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(SHIFT_STAMP) ]; then \
+	  $(MAKE) --no-print-directory shift-repair && touch $(SHIFT_STAMP); \
+	fi
 
-route: flow-inputs
+# Shift-mode setup and hold repair on the tree database (flow/shift_repair.tcl)
+shift-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
+
+route: cts
 	$(ORFS) route
 
 # ORFS's finish stage merges the GDS, so the PHY's abstract GDS comes first
@@ -55,7 +65,7 @@ $(PHY_GDS): views/phy_1000bx.lef scripts/gen_phy_gds.py
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/gen_phy_gds.py views/phy_1000bx.lef -o $@
 
-finish: flow-inputs $(PHY_GDS)
+finish: route $(PHY_GDS)
 	$(ORFS) finish
 
 # Seal ring and fill on the final GDS. Density is judged by the sign-off's

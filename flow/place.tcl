@@ -56,30 +56,9 @@ if { [info exists ::env(QBOX_PLACE_REPAIR)] && !$::env(QBOX_PLACE_REPAIR) } {
 
 # Hold waits for the clock tree. Each round is followed by removal of the
 # chains of single-fanout rebuffer cells that repair_timing leaves on side
-# paths, which otherwise cost up to 3 ns on the egress start paths.
-proc ::place_rebuffer_chains {} {
-  set block [ord::get_db_block]
-  set chain {}
-  foreach inst [$block getInsts] {
-    if { ![string match rebuffer* [$inst getName]] } {
-      continue
-    }
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if { $input == "NULL" || $output == "NULL" } {
-      continue
-    }
-    set driver [$input getFirstOutput]
-    set loads [llength [$output getITerms]]
-    if { $loads != 2 || $driver == "NULL" } {
-      continue
-    }
-    if { [string match rebuffer* [[$driver getInst] getName]] } {
-      lappend chain [$inst getName]
-    }
-  }
-  return $chain
-}
+# paths, which otherwise cost up to 3 ns on the egress start paths
+# (flow/rebuffer.tcl).
+source $::env(PROJECT_DIR)/flow/rebuffer.tcl
 
 # ORFS carries the SDC as written at synthesis, before the scan flops
 # existed, so the project's SDC is read again for its scan data bounds.
@@ -90,13 +69,7 @@ report_tns
 
 foreach round {1 2} {
   repair_timing -setup -repair_tns 100 -verbose
-  set chain [::place_rebuffer_chains]
-  puts "place: round $round removes [llength $chain] chained rebuffer cells"
-  # remove_buffers with no argument strips every buffer
-  set cells [get_cells -quiet $chain]
-  if { [llength $cells] > 0 } {
-    remove_buffers {*}$cells
-  }
+  ::remove_rebuffer_chains "place: round $round"
   estimate_parasitics -placement
   report_worst_slack -max
 }

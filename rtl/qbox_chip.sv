@@ -14,8 +14,6 @@ module qbox_chip (
   inout  wire       phy1_rx1p,
   inout  wire       phy1_rx1n,
   input  wire       phy1_refclk,
-  inout  wire [1:0] phy1_avdd,
-  inout  wire [1:0] phy1_avss,
 
   // Ring 2 PHY, east
   inout  wire       phy2_tx0p,
@@ -27,8 +25,6 @@ module qbox_chip (
   inout  wire       phy2_rx1p,
   inout  wire       phy2_rx1n,
   input  wire       phy2_refclk,
-  inout  wire [1:0] phy2_avdd,
-  inout  wire [1:0] phy2_avss,
 
   // SPI and test, south
   input  wire       spi_sck,
@@ -245,27 +241,30 @@ module qbox_chip (
     .padres ()
   );
 
+  // Analog supply pads of u_phy1. Like the core supply pads they have no
+  // logic port: the layout joins each pad pin to the PHY's avdd or avss
+  // supply net, and the supply is no signal of the netlist.
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy1_avdd0 (
-    .pad    (phy1_avdd[0]),
+    .pad    (),
     .padres ()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy1_avdd1 (
-    .pad    (phy1_avdd[1]),
+    .pad    (),
     .padres ()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy1_avss0 (
-    .pad    (phy1_avss[0]),
+    .pad    (),
     .padres ()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy1_avss1 (
-    .pad    (phy1_avss[1]),
+    .pad    (),
     .padres ()
   );
 
@@ -309,27 +308,28 @@ module qbox_chip (
     .padres ()
   );
 
+  // Analog supply pads of u_phy2, as for u_phy1
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy2_avdd0 (
-    .pad    (phy2_avdd[0]),
+    .pad    (),
     .padres ()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy2_avdd1 (
-    .pad    (phy2_avdd[1]),
+    .pad    (),
     .padres ()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy2_avss0 (
-    .pad    (phy2_avss[0]),
+    .pad    (),
     .padres ()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_phy2_avss1 (
-    .pad    (phy2_avss[1]),
+    .pad    (),
     .padres ()
   );
 

@@ -99,14 +99,90 @@ name    = "scan_out*"
 modes   = ["func"]
 load_ff = 10000
 
+# Clock-domain crossings (Lockyer-QBOX specification, sections 8 Clocks and
+# 9 Resets). Names follow the sign-off's dotted hierarchy.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_port[*].u_rx.u_fifo.wr_gray", "u_core.g_port[*].u_rx.u_fifo.rd_gray",
+          "u_core.g_port[*].u_tx.u_fifo.wr_gray", "u_core.g_port[*].u_tx.u_fifo.rd_gray",
+          "u_core.g_port[*].u_rx.u_fifo.wr_bin", "u_core.g_port[*].u_rx.u_fifo.rd_bin",
+          "u_core.g_port[*].u_tx.u_fifo.wr_bin", "u_core.g_port[*].u_tx.u_fifo.rd_bin"]
+reason = "Gray-coded FIFO pointers, one bit into each two-stage qbox_sync; synthesis merges each Gray pointer's top bit with the binary pointer's equal top bit, so that bit leaves the binary register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_port[*].u_rx.u_fifo.rd_need", "u_core.g_port[*].u_rx.u_fifo.rd_ack", "u_core.g_port[*].u_rx.u_fifo.wr_request",
+          "u_core.g_port[*].u_tx.u_fifo.rd_need", "u_core.g_port[*].u_tx.u_fifo.rd_ack", "u_core.g_port[*].u_tx.u_fifo.wr_request",
+          "u_core.u_spi.request_toggle"]
+reason = "Level handshakes of the FIFO restart and the SPI request toggle, each a single register into a two-stage qbox_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.g_port[*].u_rx.u_fifo.storage", "u_core.g_port[*].u_tx.u_fifo.storage"]
+reason = "FIFO words, read through a select from the read pointer, which moves only once the synchronised Gray write pointer shows the word written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.command_addr", "u_core.u_spi.command_read", "u_core.u_spi.write_data"]
+to     = ["u_core.u_spi.bus_addr", "u_core.u_spi.bus_write", "u_core.u_spi.bus_wdata"]
+reason = "SPI command and write data, held from bit 8 (read) or bit 40 (write) and taken into the core domain when the synchronised request toggle changes"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_regs.bus_rdata"]
+to     = ["u_core.u_spi.shift"]
+reason = "Read data: the core returns it 3 to 5 core cycles (at most 42 ns) after bit 8 and holds it; the SPI side loads it at bit 16, 8 spi_sck periods (800 ns at the fastest clock) later, on its own bit count; the bench reads registers over SPI at the fastest spi_sck"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_clkrst.u_core_reset.synced"]
+to     = ["u_core.u_spi.command_addr", "u_core.u_spi.command_read", "u_core.u_spi.request_toggle", "u_core.u_spi.write_data"]
+reason = "The core reset clears the SPI's held command and data, which must outlive the chip select; their inputs equal their reset values until bit 8 of the first transfer, so an spi_sck edge near the reset's release leaves them unchanged"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.bit_count", "u_core.u_spi.shift", "u_core.u_spi.spi_miso"]
+modes  = ["func"]
+reason = "The SPI shift logic is reset by rst_n low or spi_csn high straight from the pads, with no synchroniser (interface specification, section 5.2); spi_sck runs only while spi_csn is low, and in mode 0 its first rising edge comes half a period after spi_csn falls, so no spi_sck edge meets the release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_clkrst.port_run"]
+modes  = ["func"]
+reason = "The chip reset and each port's run request reach only the two-stage reset synchronisers of qbox_clkrst"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so rst_n reaches every register directly; the tester holds rst_n steady while scan_clk runs"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_mosi"]
+modes  = ["shift"]
+reason = "The SPI is not used in the shift mode: the host keeps spi_csn high and spi_mosi steady while scan_clk runs, as the shift-mode constraints state"
+
 # Scan lockup latches
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1, reset tied high) between chain segments of different clocks; transparent while their clock is low, so a shifted bit is held for half a cycle"
 
-# Power: each PHY analog rail is fed at the via stacks beside its two pads
+# Power: each PHY analog rail is fed at the via stacks beside its two pads.
+# The core rails are fed on the core ring opposite the centre of each of the
+# eight VDD and eight VSS pads (ring centre lines: VDD on TopMetal1 at x 335.5
+# and 2904.5 um, on TopMetal2 at y 338.38 and 2901.08 um; VSS at 350.5,
+# 2889.5, 353.38 and 2886.08 um); the pad cells and their stubs to the ring
+# are left out of the drop.
 [power]
+sources.VDD = [["TopMetal1", 335.5, 2470.0], ["TopMetal1", 335.5, 970.0], ["TopMetal2", 1470.0, 338.38],
+               ["TopMetal1", 2904.5, 970.0], ["TopMetal1", 2904.5, 2470.0], ["TopMetal2", 2470.0, 2901.08],
+               ["TopMetal2", 1770.0, 2901.08], ["TopMetal2", 970.0, 2901.08]]
+sources.VSS = [["TopMetal1", 350.5, 2370.0], ["TopMetal1", 350.5, 870.0], ["TopMetal2", 1570.0, 353.38],
+               ["TopMetal1", 2889.5, 870.0], ["TopMetal1", 2889.5, 2370.0], ["TopMetal2", 2370.0, 2886.08],
+               ["TopMetal2", 1670.0, 2886.08], ["TopMetal2", 870.0, 2886.08]]
 sources.PHY1_AVDD = [["TopMetal2", 324.25, 1368.49], ["TopMetal2", 324.25, 1968.49]]
 sources.PHY1_AVSS = [["TopMetal2", 324.25, 1068.49], ["TopMetal2", 324.25, 2268.49]]
 sources.PHY2_AVDD = [["TopMetal2", 2915.75, 1368.49], ["TopMetal2", 2915.75, 1968.49]]

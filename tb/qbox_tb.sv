@@ -66,8 +66,6 @@ module qbox_tb;
   wire        phy1_tx1n;
   wire        phy1_rx1p;
   wire        phy1_rx1n;
-  wire [1:0]  phy1_avdd;
-  wire [1:0]  phy1_avss;
   wire        phy2_tx0p;
   wire        phy2_tx0n;
   wire        phy2_rx0p;
@@ -76,8 +74,6 @@ module qbox_tb;
   wire        phy2_tx1n;
   wire        phy2_rx1p;
   wire        phy2_rx1n;
-  wire [1:0]  phy2_avdd;
-  wire [1:0]  phy2_avss;
 
   logic       phy1_refclk = 1'b0;
   logic       phy2_refclk = 1'b0;
@@ -103,8 +99,6 @@ module qbox_tb;
     .phy1_rx1p   (phy1_rx1p),
     .phy1_rx1n   (phy1_rx1n),
     .phy1_refclk (phy1_refclk),
-    .phy1_avdd   (phy1_avdd),
-    .phy1_avss   (phy1_avss),
     .phy2_tx0p   (phy2_tx0p),
     .phy2_tx0n   (phy2_tx0n),
     .phy2_rx0p   (phy2_rx0p),
@@ -114,8 +108,6 @@ module qbox_tb;
     .phy2_rx1p   (phy2_rx1p),
     .phy2_rx1n   (phy2_rx1n),
     .phy2_refclk (phy2_refclk),
-    .phy2_avdd   (phy2_avdd),
-    .phy2_avss   (phy2_avss),
     .spi_sck     (spi_sck),
     .spi_csn     (spi_csn),
     .spi_mosi    (spi_mosi),

@@ -216,8 +216,6 @@ module xcheck_tb;
   wire        phy1_tx1n;
   wire        phy1_rx1p;
   wire        phy1_rx1n;
-  wire [1:0]  phy1_avdd;
-  wire [1:0]  phy1_avss;
   wire        phy2_tx0p;
   wire        phy2_tx0n;
   wire        phy2_rx0p;
@@ -226,8 +224,6 @@ module xcheck_tb;
   wire        phy2_tx1n;
   wire        phy2_rx1p;
   wire        phy2_rx1n;
-  wire [1:0]  phy2_avdd;
-  wire [1:0]  phy2_avss;
 
   reg         phy1_refclk;
   reg         phy2_refclk;
@@ -257,8 +253,6 @@ module xcheck_tb;
     .phy1_rx1p   (phy1_rx1p),
     .phy1_rx1n   (phy1_rx1n),
     .phy1_refclk (phy1_refclk),
-    .phy1_avdd   (phy1_avdd),
-    .phy1_avss   (phy1_avss),
     .phy2_tx0p   (phy2_tx0p),
     .phy2_tx0n   (phy2_tx0n),
     .phy2_rx0p   (phy2_rx0p),
@@ -268,8 +262,6 @@ module xcheck_tb;
     .phy2_rx1p   (phy2_rx1p),
     .phy2_rx1n   (phy2_rx1n),
     .phy2_refclk (phy2_refclk),
-    .phy2_avdd   (phy2_avdd),
-    .phy2_avss   (phy2_avss),
     .spi_sck     (spi_sck),
     .spi_csn     (spi_csn),
     .spi_mosi    (spi_mosi),

@@ -1,0 +1,100 @@
+# ============================================================================
+# lanes.tcl
+# Serial lanes: drawn special wires made the nets' routed wiring
+# ============================================================================
+
+# flow/analog.tcl draws each lane net (PHY lane pin to its analog pad) as
+# special wires at the floorplan, so that the routers keep clear of it.
+# Once detailed routing is done, this hook (ORFS PRE_FILLCELL_TCL) puts the
+# same shapes into the net's own wiring under a non-default rule of the lane
+# width, and clears the net's special mark, so that extraction and the
+# routing checks see a routed signal net. The shapes do not move.
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ndr [$block findNonDefaultRule qbox_lane]
+if { $ndr == "NULL" } {
+  set ndr [odb::dbTechNonDefaultRule_create $block qbox_lane]
+}
+
+set converted 0
+foreach net [$block getNets] {
+  if { ![regexp {^phy[12]_(tx|rx)[01][pn]$} [$net getName]] } {
+    continue
+  }
+  set boxes {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] } {
+        lappend vias [$wire getBlockVia] [expr {([$wire xMin] + [$wire xMax]) / 2}] \
+          [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      } else {
+        dict set boxes [[$wire getTechLayer] getName] \
+          [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  if { [dict size $boxes] != 3 || [llength $vias] != 6 } {
+    utl::error FLW 60 "Lanes: [$net getName] has [dict size $boxes] drawn layers and [expr {[llength $vias] / 3}] vias, not 3 and 2"
+  }
+  lassign [dict get $boxes Metal5] m5_x0 m5_y0 m5_x1 m5_y1
+  lassign [dict get $boxes Metal4] m4_x0 m4_y0 m4_x1 m4_y1
+  lassign [dict get $boxes Metal3] m3_x0 m3_y0 m3_x1 m3_y1
+  set width [expr {$m5_y1 - $m5_y0}]
+  set half  [expr {$width / 2}]
+  foreach layer {Metal3 Metal4 Metal5} {
+    set rule [$ndr getLayerRule [$tech findLayer $layer]]
+    if { $rule == "NULL" } {
+      set rule [odb::dbTechLayerRule_create $ndr [$tech findLayer $layer]]
+    }
+    $rule setWidth $width
+    $rule setSpacing [[$tech findLayer $layer] getSpacing]
+  }
+  set x_col [expr {($m4_x0 + $m4_x1) / 2}]
+  set y_pin [expr {($m5_y0 + $m5_y1) / 2}]
+  set y_pad [expr {($m3_y0 + $m3_y1) / 2}]
+  # The Metal5 and Metal3 ends away from the column
+  set x_pin [expr {abs($m5_x0 + $half - $x_col) > abs($m5_x1 - $half - $x_col) ? $m5_x0 + $half : $m5_x1 - $half}]
+  set x_pad [expr {abs($m3_x0 + $half - $x_col) > abs($m3_x1 - $half - $x_col) ? $m3_x0 + $half : $m3_x1 - $half}]
+  lassign $vias via_a xa ya via_b xb yb
+  if { [[$via_a getTopLayer] getName] eq "Metal5" } {
+    set via4 $via_a
+    set via3 $via_b
+  } else {
+    set via4 $via_b
+    set via3 $via_a
+  }
+
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer Metal5] ROUTED [$ndr getLayerRule [$tech findLayer Metal5]]
+  $encoder addPoint $x_pin $y_pin
+  $encoder addPoint $x_col $y_pin
+  $encoder addVia $via4
+  $encoder addPoint $x_col $y_pad
+  $encoder addVia $via3
+  $encoder addPoint $x_pad $y_pad
+  $encoder end
+  $net setNonDefaultRule $ndr
+  $net clearSpecial
+  foreach iterm [$net getITerms] {
+    $iterm clearSpecial
+  }
+  utl::info FLW 61 [format "Lane %-10s wiring Metal5 %.1f um, Metal4 %.1f um, Metal3 %.1f um" [$net getName] \
+    [expr {abs($x_col - $x_pin) / double($dbu)}] [expr {abs($y_pad - $y_pin) / double($dbu)}] \
+    [expr {abs($x_pad - $x_col) / double($dbu)}]]
+  incr converted
+}
+if { $converted != 16 } {
+  utl::error FLW 62 "Lanes: $converted lane nets converted, not 16"
+}
+utl::info FLW 63 "Lanes: 16 lane nets carry their drawn shapes as routed wiring"
