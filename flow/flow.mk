@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route finish gds
+.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route finish gds handoff handoff-files
 
 # Setup repair on the legal placement; CI leaves it out (PLACE_REPAIR=0)
 PLACE_REPAIR ?= 1
@@ -73,6 +73,24 @@ finish: route $(PHY_GDS)
 gds: finish
 	$(PYTHON_EXE) scripts/finish_gds.py $(FLOW_RESULTS)/6_final.gds -o $(SEALED_GDS) \
 	  --work $(abspath $(BUILD))/gds/finish
+
+# Hand-off set of the finished chip: the sealed GDS, the final netlist, DEF
+# and SPEF, the constraints of both modes and the PHY views, with a SHA-256
+# manifest. The chip is the package's only die, so no abstract or timing
+# model of the chip itself is made.
+HANDOFF := $(abspath $(BUILD))/handoff
+
+handoff: gds
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/views $(HANDOFF)/constraints
+	cp $(SEALED_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/qbox_func.sdc constraints/qbox_shift.sdc constraints/qbox_common.tcl $(HANDOFF)/constraints/
+	cp views/phy_1000bx.lef views/phy_1000bx_slow.lib views/phy_1000bx_typ.lib views/phy_1000bx_fast.lib $(PHY_GDS) $(HANDOFF)/views/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
 
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place

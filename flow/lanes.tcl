@@ -89,6 +89,16 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     $iterm clearSpecial
   }
+  # The bond pad lies on the pad cell's pad pin, and the chip port's pin lies
+  # on the bond pad. With both on a routed net, OpenRCX stops (ODB-0420,
+  # tilepin inside iterm; seen on the first r10 final stage), so the bond
+  # pad's pin leaves the lane net: the bond pad stays joined to the pad pin
+  # by its metal, as drawn.
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "bondpad_70x70" } {
+      $iterm disconnect
+    }
+  }
   utl::info FLW 61 [format "Lane %-10s wiring Metal5 %.1f um, Metal4 %.1f um, Metal3 %.1f um" [$net getName] \
     [expr {abs($x_col - $x_pin) / double($dbu)}] [expr {abs($y_pad - $y_pin) / double($dbu)}] \
     [expr {abs($x_pad - $x_col) / double($dbu)}]]

@@ -106,3 +106,24 @@ sealed GDS had not finished when this record was written, so its outcome is
 not recorded here.
 
 The layout picture of the sealed GDS is runs/qbox_chip_route.png.
+
+5. Sign-off run again
+---------------------
+
+The whole sign-off was started once more on the r09 database and GDS (with
+the configuration of bd0c7ed and the SDC whose port budgets count from the
+pin edge), to learn the drc outcome. It was stopped after 2 hours 50
+minutes to free the machine for r10, with one of the seven drc partitions of
+the kit's main deck (run flat, on one thread) still running, so drc again
+has no verdict for r09. What had finished:
+
+* sdc passed 25 of 25 items with the pin-edge budgets (its pending row was
+  then removed); structure passed with the lockup latches listed.
+* lvs 23 of 25, rtl 3 of 6, equiv 4 of 6 and routing 4 of 6, with the
+  misses of section 4.
+* drc: six of seven partitions of the main deck, the front-end and well
+  decks found nothing; the back-end deck found 1,120 items of the kit's
+  recommended rule Pad.fR ("Min. recommended Metaln exit length is 7.00 um",
+  on Metal2 to TopMetal2 at the pad cells), and the density deck 67 items
+  (M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h and AFil.g2). Whether the sign-off
+  counts them was not learnt, since the run did not end.

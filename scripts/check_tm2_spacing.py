@@ -66,11 +66,22 @@ for net in block.getNets():
                 if box.getTechLayer() is not None and box.getTechLayer().getName() == LAYER:
                     add(name, "port " + bterm.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
+# The flow leaves the bond pads' pins on the serial lanes, and the pad and
+# bond-pad pins of the analog supply pads, on no net (flow/lanes.tcl), while
+# their metal still joins the pad cell's pad pin. Such a pin is keyed as
+# open; touching one net is its connection, touching two is a short.
+OPEN_MASTERS = ("bondpad_70x70", "sg13g2_IOPadAnalog")
+
 for inst in block.getInsts():
     for iterm in inst.getITerms():
         net = iterm.getNet()
         pin = iterm.getMTerm().getName()
-        key = net.getName() if net else "pin " + pin
+        if net:
+            key = net.getName()
+        elif inst.getMaster().getName() in OPEN_MASTERS:
+            key = "open " + inst.getName() + "/" + pin
+        else:
+            key = "pin " + pin
         for layer, rect in iterm.getGeometries():
             if layer.getName() == LAYER:
                 add(key, inst.getName() + "/" + pin, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
@@ -119,14 +130,26 @@ def root(index):
 
 
 shorts = []
+attached = collections.defaultdict(dict)
 for a, b in pairs:
     gap_x, gap_y = gaps(a, b)
     if gap_x > 0 or gap_y > 0:
         continue
-    if shapes[a][0] == shapes[b][0]:
+    key_a, key_b = shapes[a][0], shapes[b][0]
+    if key_a == key_b:
         parent[root(a)] = root(b)
-    elif gap_x <= 0 and gap_y <= 0:
+    elif key_a.startswith("open ") or key_b.startswith("open "):
+        # An open pin takes the net that it touches; opens touching opens
+        # join nothing
+        if key_a.startswith("open ") and not key_b.startswith("open "):
+            attached[key_a].setdefault(key_b, (a, b))
+        elif key_b.startswith("open ") and not key_a.startswith("open "):
+            attached[key_b].setdefault(key_a, (b, a))
+    else:
         shorts.append((a, b))
+for key, nets in attached.items():
+    if len(nets) > 1:
+        shorts.extend(nets.values())
 
 # ----------------------------------------------------------------------------
 # TM2.bR

@@ -1,0 +1,99 @@
+r10: second full pass with the lanes, the analog supply pads and the shift mode
+================================================================================
+
+This pass took the RTL of 0d5daed (the frozen RTL of ccf5119 with the analog
+supply pads' logic ports removed, which the r09 sign-off called for: power,
+ir and gatesim could not build the final netlist, and equiv and rtl found
+the ports missing from it) through every stage with the flow of 0d5daed and
+the lane hook's bond-pad change (committed with this record), on 8 threads: synthesis 2 minutes,
+floorplan 2, placement 21, clock trees and their repair 10, the shift-mode
+repair 3, global routing 14, detailed routing 88 (three passes, the second
+and third after antenna diodes), the final stage 8, GDS merge and seal ring
+and fill 1. The final stage first stopped in extraction (ODB-0420, "tilepin
+inside iterm") once the lanes had wiring; the lane hook now takes the bond
+pads' pins off the lane nets, and the stages from the fill cells on ran
+again. The whole sign-off (`signoff run signoff/qbox_chip.toml -j 12
+--record --out build/signoff_r10`) and the project's own checks
+(`make own-checks`) ran on the sealed, filled GDS and the final database.
+
+1. What changed from r09
+------------------------
+
+==============================  ==============================================================
+Change                          Cause (r09 figure)
+==============================  ==============================================================
+Analog supply pads without      Final netlist lacked the ports: power, ir, gatesim could not
+logic ports (rtl/qbox_chip.sv)  run; equiv and rtl failed on ports
+Lanes drawn (flow/analog.tcl,   16 lane nets unrouted: routing opens, parasitics, lvs
+flow/lanes.tcl)
+Fanout limit and repair_design  Clone-gate enable inverters at fanout 16 to 47, 855 fF
+after the tree
+Rebuffer chains removed after   Setup -1.753 ns on chains of up to 35 rebuffer cells
+each setup round at the tree
+Shift-mode repair step          Shift hold -2.135 ns, recovery -1.213 ns, never repaired
+(flow/shift_repair.tcl)
+scan_en delayed at its root     Every scan flop missed shift hold once the scan ports were
+                                timed from the pin edge (up to 3.5 ns)
+Scan clock legs delayed         SPI registers 2.3 ns before the core's in shift
+Antenna rounds 3 and 2          5 nets left after one round each
+[[crossing]] entries            3,211 func and 3,828 shift crossings unlisted
+==============================  ==============================================================
+
+2. Stages
+---------
+
+Placement gave the same result as r08 and r09 (WNS -0.04 ns, TNS -0.54 ns
+at the slow corner), since the netlist's logic is the same. The placement
+and floorplan checks passed.
+
+Against the built tree, before repair, setup read -0.43 ns and hold
+-0.74 ns. The two setup rounds removed 95 and 28 chained rebuffer cells and
+reached -0.07 ns; after the hold rounds setup read -0.16 ns (TNS -0.74 ns)
+and hold +0.05 ns, with placement parasitics. The shift-mode step found
+setup -1.37 ns (596 recovery endpoints of the rst_n tree) and hold -4.75 ns
+(502 endpoints), and ended at +0.76 ns and +0.04 ns with 2 buffers, 5
+resized cells and 1,762 hold buffers.
+
+Global routing ended with no overflow at 20.2% usage; three antenna rounds
+took the violations from 378 to 0. Detailed routing::
+
+  [INFO DRT-0199]   Number of violations = 30044.     (iteration 0)
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 11, 48 minutes)
+  [INFO GRT-0012] Found 46 antenna violations.
+  [INFO DRT-0199]   Number of violations = 0.         (after the first diodes)
+  [INFO ANT-0002] Found 5 net violations.
+  [INFO DRT-0199]   Number of violations = 0.         (after the second)
+  [INFO ANT-0002] Found 1 net violations.
+
+The lane hook then turned the 16 drawn lanes into routed wiring (the longest,
+phy1_tx1n and phy2_tx1n, 427 um: 20 um of Metal5, 383 um of Metal4, 21 um of
+Metal3), runs/r10_lanes_west.png shows the lanes of u_phy1's lower half.
+
+3. Project's own checks
+-----------------------
+
+==========================================  ==================  ======================
+Check                                       Figure              Limit
+==========================================  ==================  ======================
+clk_core insertion from u_phy1/clk_core_o   0.934 to 1.971 ns   3.0 ns at most
+clk_core skew, all sinks / registers        1.037 / 0.612 ns    not limited
+Receive trees                               0.66 to 0.96 ns     about 0.9 ns
+Analog drop, avdd / avss                    4.45 / 9.56 mV      24 mV (2% of 1.2 V)
+Analog current density, worst ratio         0.33                1.0
+TopMetal2 wide-line spacing and shorts      0 and 0             0
+Scan shift, four chains                     pass                all bits
+Four-state reset simulation                 pass                no unknown output
+Utilization (cells and macros over core)    56.5%               starting 53%
+==========================================  ==================  ======================
+
+The TopMetal2 check first reported 32 shorts on this database: the bond pads'
+pins that the lane hook takes off the lane nets were keyed as pins of their
+own and overlap the lane ports and pad pins. The check now keys such an open
+pin of a bond pad or analog pad by the one net its metal touches, and still
+fails when it touches two; a scratch database with one lane pad pin moved to
+another net gave "TM2 SPACING FAIL" with 3 shorts.
+
+4. Sign-off
+-----------
+
+See section 5 for the state of each check when this record was written.

@@ -7,38 +7,40 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r09](runs/qbox_chip_route.png)
+![Sealed GDS of qbox_chip, run r10](runs/qbox_chip_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the latest
-measured figure, the run that made it and the commit of its inputs. Run r09 is the first full pass: the frozen RTL of
-ccf5119 through the flow of 1fdc67f to the sealed, filled GDS, then the whole sign-off and the project's own checks
-(runs/r09_route.rst). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
+measured figure, the run that made it and the commit of its inputs. Run r10 is the second full pass: the RTL of
+0d5daed (the frozen RTL with the analog supply pads' logic ports removed) through the flow of 0d5daed, with the lane hook's
+bond-pad change committed beside the r10 record, to the sealed, filled GDS, then the whole sign-off and the project's own checks
+(runs/r10_route.rst). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, clk_core, 5% OCV, 250 ps uncertainty | WNS >= 0 | -1.753 ns at sign-off (1,798 endpoints), not met | r09, 1fdc67f |
-| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns) | r09 placement, 7aa293b |
-| Hold, slow and fast corners, func | >= 0 | -0.027 ns slow, -0.033 ns fast (14 endpoints), not met | r09, 1fdc67f |
-| Hold and recovery, shift mode | >= 0 | hold -2.135 ns, recovery -1.213 ns, not met | r09, 1fdc67f |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r09, 1fdc67f |
-| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r09 sign-off bench |
-| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100.00 | r09 sign-off bench |
-| Starting utilization | 53% | 53.0% after placement (r08); 56.1% final | r08, r09 |
-| Static IR drop, core rails | <= 3% | not measured by the sign-off (see Status); the flow's own estimate, fed at its default points, read 1.23% on VDD | r09 |
-| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit | r09, own check |
+| Setup, slow corner, clk_core, 5% OCV, 250 ps uncertainty | WNS >= 0 | -1.309 ns on D pins (2,166 endpoints), -3.540 ns on one scan_in path; not met | r10, 0d5daed |
+| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns) | r10 placement, 0d5daed |
+| Hold, slow, typical and fast corners, func | >= 0 | -0.156, -0.131 and -0.102 ns (4, 8 and 22 endpoints); not met | r10, 0d5daed |
+| Hold and recovery, shift mode | >= 0 | hold -0.482 ns (122 endpoints, slow), recovery met; not met | r10, 0d5daed |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r10, 0d5daed |
+| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r10 sign-off bench |
+| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r10 sign-off bench |
+| Starting utilization | 53% | 53.0% after placement; 56.5% final | r08, r10 |
+| Static IR drop, core rails | <= 3% | not measured by the sign-off (its ir check could not build the final netlist's bench, see Status); the flow's own estimate read 1.24% on VDD and 1.47% on VSS | r10 |
+| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit | r10, own check |
 | Planned size | about 31,000 cells | 80,858 logic cells without ABC buffers, 16,157 flops, DESC_DEPTH 4 | r08, ccf5119 |
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of r09 failed, and every miss it had reported when this
-README was written is listed in signoff/pending with its figure and cause. Of its checks, lock, design, size,
-placement, bench, coverage, mutants, grid, macros, corners, constrained and exceptions passed; structure, antenna,
-crossings, parasitics, electrical, slack, clocks, sdc, equiv, rtl, routing and lvs failed; power, ir and gatesim
-(final netlist) could not run. drc on the sealed GDS was still running when this landing was made, so its result is
-not known and it stands in no pending row. The RTL is frozen at ccf5119; the die outline that the frozen synthesis
-gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+The design is **not signed off**. The whole sign-off of r10 (build/signoff_r10) was still running its drc when this
+README was written; every other check had ended, and each miss stands in signoff/pending with its figure and cause.
+Passed: lock, design, placement, size, structure, bench, grid, coverage, crossings, macros, corners, sdc, exceptions,
+constrained, mutants, equiv and rtl. Open: antenna, parasitics, electrical, slack, power, ir, gatesim, clocks,
+routing and lvs (see below); drc has no verdict yet and stands in no pending row. The RTL was frozen at ccf5119; the
+one change since (0d5daed) removes the analog supply pads' logic ports, as the r09 sign-off called for. The die
+outline that the frozen synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification,
+section 11.1).
 
 Closed:
 
@@ -46,34 +48,47 @@ Closed:
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
-- Placement within 1% of the period with scan, clock gates and OCV in (r08, r09).
+- Placement within 1% of the period with scan, clock gates and OCV in (r08 to r10).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
-  below the taps; insertion 1.971 ns against 3.0 ns (runs/r07_clock_tree.rst, runs/r09_route.rst).
-- Routing on Metal2 to Metal5, where the router ended with no violation, fill cells without decaps, the kit's seal ring,
-  metal and front-end fill outside the PHY keep-outs, and the sealed GDS.
+  below the taps; insertion 1.971 ns against 3.0 ns (runs/r07_clock_tree.rst, runs/r10_route.rst).
+- Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn from the PHY pins
+  to their pads and routed (no open net at sign-off), fill cells without decaps, the kit's seal ring, metal and
+  front-end fill outside the PHY keep-outs, and the sealed GDS.
+- Every clock-domain crossing of both modes listed under [[crossing]] (crossings passes); the final netlist is
+  equal to the synthesized one (equiv) and to the RTL (rtl).
 - PHY analog straps on TopMetal2 from their own pads, with the project's drop, current-density and TopMetal2
   spacing checks (runs/analog_supply.rst).
-- The project's own checks, all passing on r09: clock tree, analog drop and density, TopMetal2 spacing, scan shift
-  through all four chains (28 lockup latches) and the four-state reset simulation. `make own-checks` runs them.
+- The project's own checks, all passing on r10: clock tree, analog drop and density, TopMetal2 spacing and shorts,
+  scan shift through all four chains (28 lockup latches) and the four-state reset simulation. `make own-checks`
+  runs them.
+- A hand-off set (`make handoff`): sealed GDS, final netlist, DEF and SPEF, both modes' constraints and the PHY
+  views, with a SHA-256 manifest.
 
 Open (each stands in signoff/pending with its figure):
 
-- Setup after routing: the repair after the tree strings chains of up to 35 single-fanout rebuffer cells, which the
-  placement stage removes but the tree stage does not yet (-1.753 ns). Hold in the shift mode is not repaired.
-- Antennas: 5 nets over the ratio after one repair round per routing stage.
-- The 16 serial lane nets from the analog pads to the PHY are not routed, because the pad flow marks them special
-  (routing, parasitics and lvs). The abstract PHY GDS lacks TopMetal2 under one avdd pin (lvs).
-- The final netlist lacks the analog supply ports, which the layout puts on the PHY supply nets while the RTL
-  declares them as signal inouts. power, ir, gatesim on the final netlist and equiv fail for that cause, so the
-  sign-off's core IR drop is not measured.
-- No clock-domain crossing is listed under [[crossing]] yet.
-- SDC port budgets of the SPI and scan ports were counted from the mean clock arrival; the SDC now counts them from
-  the pin edge (7eb1c81), not yet timed again. Scan lockup latches are now listed as allowed latches (7eb1c81).
-- Clock-pin slew of five transmit tree pins (298 ps at typical) and the shift-mode port skew at the SPI registers.
+- Setup after routing: drive-1 gates on long routed nets that the repair at the tree stage saw with placement
+  parasitics (a sg13g2_nor3_1 at 187 fF and 3.6 ns of slew, 2,166 D pins to -1.31 ns); and the chain head behind
+  a transmit mux, whose scan clock the four delay cells of r10 made 2.8 ns late in the shift mode, so that its shift
+  hold delay broke the func mode's 8 ns bound on scan_in (-3.54 ns). Func hold misses at the egress SRAM data pins
+  by up to 0.16 ns, shift hold by up to 0.48 ns.
+- One antenna net (ratio 335 against 200 on Metal3).
+- The lanes' extraction is partial, since their port pins lie on the bond pads beyond the pad cells; and the
+  flow takes the bond pads' pins off the lane nets, because OpenRCX stops on a routed net whose port lies inside
+  one of its instance pins, which the routing check counts as 16 shorts to unconnected pins.
+- The final netlist joins each rail's two analog supply pad pins on one net, on which the sign-off's gate-level
+  model of sg13g2_IOPadAnalog loops, so gatesim on the final netlist, power and ir did not build; the core IR drop
+  is therefore not measured by the sign-off.
+- Electrical: 105 pins over 300 fF and slews up to 4.4 ns on long nets; the lane pins' slew read 200 ns without
+  an input transition on the lane ports.
+- Clocks: clock-pin slew 344 ps at typical on ten transmit-tree pins, and the shift-mode port skew of the transmit
+  registers (2.78 ns).
+- lvs: see signoff/pending.
 - Density: with the abstract PHY GDS, local density windows around the PHYs fall short; the analog team's GDS must
   carry its own fill (doc/integration.rst, section 4).
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
-- The hand-off views beyond the GDS (LEF and Liberty of the chip, SPEF, netlist copy) have no make target yet.
+- Run r11, started from the r10 tree database with fixes for the first four items above (no delay cells on the
+  transmit scan legs, design repair with global-route parasitics, the analog supply pad pins left open in the final
+  netlist, a transition on the lane ports), was not finished when this landing was made.
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
@@ -99,6 +114,7 @@ Other targets:
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
+| `make handoff` | hand-off set in build/handoff: sealed GDS, final netlist, DEF, SPEF, SDC, PHY views, SHA-256 manifest |
 | `make own-checks` | clock tree, analog drop and density, TopMetal2 spacing, scan shift, four-state check |
 | `make signoff` | everything from a clean checkout to the sealed GDS, then the whole sign-off and the own checks (hours) |
 | `make model` | Murphi model runs (outside CI; needs the Debian package rumur) |
