@@ -40,6 +40,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
 # 10 pF of board load on every output pad
 set_load 10.0 $digital_outputs
 
+# The serial lanes are inouts that join the board straight to the PHY lane
+# pins (analog, listed as such in the sign-off configuration). Without a
+# transition of their own, the PHY pins' slew read 200 ns, the timer's value
+# for an undriven net (r10); the lane driver's 100 ps edge is given instead.
+set_input_transition 0.1 [get_ports -filter "direction == inout"]
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------

@@ -87,10 +87,21 @@ if { $core_root == "NULL" } {
 # each at the slow corner, 0.26 ns at the fast one), which the func mode
 # does not use. The remaining spread is left to the shift-mode hold repair
 # (flow/shift_repair.tcl).
+#
+# The transmit muxes take none: their registers sit behind the transmit tree,
+# which reaches the PHY's tx_clk_i, and with four cells on r10 they were
+# clocked at 6.6 ns in the shift mode against a mean of 3.9 ns (slow corner),
+# 2.8 ns late, so the chain head behind one of them needed hold delay beyond
+# the func mode's 8 ns bound on scan_in.
 set scan_leg_cells 4
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 set scan_legs 0
 foreach mux $other_muxes {
+  if { [string match *g_tx_mux* [$mux getName]] } {
+    puts "clock_trunk: [$mux getName] takes scan_clk without delay cells"
+    incr scan_legs
+    continue
+  }
   set pin [$mux findITerm A1]
   set net [$pin getNet]
   if { $net == "NULL" } {

@@ -136,14 +136,18 @@ export MAX_ROUTING_LAYER = Metal5
 # keeps the platform's figures.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
-# Timing is repaired after the tree against placement parasitics. The
-# global-route round is left out: at this size it takes longer than the
-# detailed route gains, and setup reads about 0.6 ns pessimistic there.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after the tree against placement parasitics, and the
+# design and timing once more against global-route parasitics (ORFS's
+# incremental repair). r09 and r10 left the global-route round out, and on
+# r10 drive-1 gates on long routed nets missed setup by up to 1.3 ns (a
+# sg13g2_nor3_1 at 187 fF and 3.6 ns of slew), which the placement estimate
+# had put lower. A hook of its own for repair_design alone stopped with
+# EST-0104 (inconsistent parasitics state) after ORFS's antenna rounds.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Antenna diodes go in after global routing (up to three rounds) and after
 # detailed routing (up to two, since every round there reroutes the chip).
-# One round each left 5 nets over the ratio on r09.
+# One round each left 5 nets over the ratio on r09, these rounds 1 on r10.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
