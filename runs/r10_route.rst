@@ -96,4 +96,52 @@ another net gave "TM2 SPACING FAIL" with 3 shorts.
 4. Sign-off
 -----------
 
-See section 5 for the state of each check when this record was written.
+Every check but drc had ended when this record was written (the drc
+partitions of the kit's main deck run flat on one thread each and took
+longer than 2.5 hours on r09 without ending). Passed: lock, design,
+placement, size, structure, bench, grid, coverage, crossings (14 items, with
+the [[crossing]] entries), macros, corners, sdc (25 items, the port budgets
+from the pin edge), exceptions, constrained, mutants, equiv (the final
+netlist equal to the synthesized one) and rtl (equal to the RTL; on r09 the
+4,586 register mismatches came with the missing ports). Each miss is in
+signoff/pending:
+
+=============  ============================================================================
+Check          r10 figure and cause
+=============  ============================================================================
+slack          Func setup at the slow corner -1.309 ns on 2,166 D pins, mostly egress
+               (worst u_core/g_port[3].u_egress/g_stage[1].u_stage/count[1] to link[9][0]):
+               a sg13g2_nor3_1 drives 187 fF with 3.6 ns of slew (2.8 ns of delay) on a
+               long routed net that the repair after the tree saw with placement
+               parasitics. -3.540 ns from scan_in[0] to the chain head
+               u_core/g_port[0].u_tx/shift[0]/SCD: the four delay cells on the transmit
+               mux's scan leg clock that register 2.8 ns late in shift, and its shift hold
+               delay exceeds the func mode's 8 ns bound. Func hold -0.156, -0.131 and
+               -0.102 ns (slow, typical, fast) at the egress SRAM A_DIN pins; removal
+               -0.062 ns at u_spi/spi_miso RESET_B from spi_csn (fast); shift hold
+               -0.482 ns on 122 endpoints (slow). Shift recovery is met.
+antenna        1 net, ratio 335 against 200 on Metal3 (fanout_phy_hold_9_net)
+parasitics     the 16 lane nets extracted in part (port pins on the bond pads)
+electrical     200 ns at the PHY lane pins (no input transition on the lane inouts);
+               105 pins over 300 fF, slews to 4.4 ns on long nets (slow)
+power, ir,     the final netlist's bench does not build: each rail's two analog supply
+gatesim        pad pins share one net, and the gate-level model of sg13g2_IOPadAnalog
+               assigns that net to itself
+clocks         clock-pin slew 344 ps at typical on ten transmit-tree pins; shift port
+               skew 2.78 ns at the transmit registers
+routing        16 shorts to the bond pads' pins taken off the lane nets; the 39 ports on
+               the bond pads' TopMetal2 counted above Metal5 (tool row); opens pass
+lvs            24 of 25; the same 16 bond-pad pins as shorts; the PHY edge and opens pass
+=============  ============================================================================
+
+5. Worst paths and what follows
+-------------------------------
+
+The func setup misses come from routed wire that the estimate at the tree
+stage did not see; the flow had left out the repair with global-route
+parasitics. The shift-mode figures show that the scan-leg delay suits the
+SPI and receive muxes but not the transmit ones, whose tree is already as
+long as the core's. Run r11 starts from the r10 placement
+with no delay cells on the transmit legs, ORFS's design and timing repair at
+global route, the analog supply pads' pins left open in the final netlist,
+and a 0.1 ns input transition on the lane inouts.

@@ -74,7 +74,8 @@ Open (each stands in signoff/pending with its figure):
 - One antenna net (ratio 335 against 200 on Metal3).
 - The lanes' extraction is partial, since their port pins lie on the bond pads beyond the pad cells; and the
   flow takes the bond pads' pins off the lane nets, because OpenRCX stops on a routed net whose port lies inside
-  one of its instance pins, which the routing check counts as 16 shorts to unconnected pins.
+  one of its instance pins, which the routing and lvs checks count as 16 shorts to unconnected pins. No way yet
+  keeps both extraction and the netlist whole; the analog supply pads of r11 take the same way for gatesim's sake.
 - The final netlist joins each rail's two analog supply pad pins on one net, on which the sign-off's gate-level
   model of sg13g2_IOPadAnalog loops, so gatesim on the final netlist, power and ir did not build; the core IR drop
   is therefore not measured by the sign-off.
@@ -82,11 +83,11 @@ Open (each stands in signoff/pending with its figure):
   an input transition on the lane ports.
 - Clocks: clock-pin slew 344 ps at typical on ten transmit-tree pins, and the shift-mode port skew of the transmit
   registers (2.78 ns).
-- lvs: see signoff/pending.
+- lvs passes 24 of 25 items; its miss is the same 16 bond-pad pins, which it counts as shorts to unconnected pins.
 - Density: with the abstract PHY GDS, local density windows around the PHYs fall short; the analog team's GDS must
   carry its own fill (doc/integration.rst, section 4).
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
-- Run r11, started from the r10 tree database with fixes for the first four items above (no delay cells on the
+- Run r11, started from the r10 placement with fixes for the first four items above (no delay cells on the
   transmit scan legs, design repair with global-route parasitics, the analog supply pad pins left open in the final
   netlist, a transition on the lane ports), was not finished when this landing was made.
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
