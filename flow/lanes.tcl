@@ -7,8 +7,9 @@
 # special wires at the floorplan, so that the routers keep clear of it.
 # Once detailed routing is done, this hook (ORFS PRE_FILLCELL_TCL) puts the
 # same shapes into the net's own wiring under a non-default rule of the lane
-# width, and clears the net's special mark, so that extraction and the
-# routing checks see a routed signal net. The shapes do not move.
+# width, clears the net's special mark and puts the port's pin on that
+# wiring, so that extraction and the routing checks see a routed signal net.
+# The shapes do not move.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -89,16 +90,40 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     $iterm clearSpecial
   }
-  # The bond pad lies on the pad cell's pad pin, and the chip port's pin lies
-  # on the bond pad. With both on a routed net, OpenRCX stops (ODB-0420,
-  # tilepin inside iterm; seen on the first r10 final stage), so the bond
-  # pad's pin leaves the lane net: the bond pad stays joined to the pad pin
-  # by its metal, as drawn.
+  # The chip port's pin lies on the bond pad, inside the bond pad's own pin.
+  # On a routed net OpenRCX stops on that (ODB-0420, tilepin inside iterm;
+  # first r10 final stage), and taking the bond pad's pin off the net made
+  # the routing and lvs checks count 16 shorts to unconnected pins (r10). So
+  # the port's pin moves onto the lane's own Metal3, the first micrometre of
+  # it outside the pad cell, where it touches no instance pin; the bond pad
+  # stays on the net. The package still bonds at the bond pad, which the
+  # pad cell joins to this wire (pad-to-lead list, Lockyer-QBOX
+  # specification, section 12).
+  set pad ""
   foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] eq "bondpad_70x70" } {
-      $iterm disconnect
+    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadAnalog" } {
+      set pad [$iterm getInst]
     }
   }
+  set bterms [$net getBTerms]
+  if { $pad eq "" || [llength $bterms] != 1 } {
+    utl::error FLW 67 "Lanes: [$net getName] has no analog pad or not one port"
+  }
+  set pad_box [$pad getBBox]
+  if { abs($x_col - [$pad_box xMax]) < abs($x_col - [$pad_box xMin]) } {
+    set pin_x0 [$pad_box xMax]
+    set pin_x1 [expr {$pin_x0 + $dbu}]
+  } else {
+    set pin_x1 [$pad_box xMin]
+    set pin_x0 [expr {$pin_x1 - $dbu}]
+  }
+  set bterm [lindex $bterms 0]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer Metal3] $pin_x0 [expr {$y_pad - $half}] $pin_x1 [expr {$y_pad + $half}]
+  $bpin setPlacementStatus FIRM
   utl::info FLW 61 [format "Lane %-10s wiring Metal5 %.1f um, Metal4 %.1f um, Metal3 %.1f um" [$net getName] \
     [expr {abs($x_col - $x_pin) / double($dbu)}] [expr {abs($y_pad - $y_pin) / double($dbu)}] \
     [expr {abs($x_pad - $x_col) / double($dbu)}]]
