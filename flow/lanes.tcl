@@ -60,6 +60,14 @@ foreach net [$block getNets] {
   # The Metal5 and Metal3 ends away from the column
   set x_pin [expr {abs($m5_x0 + $half - $x_col) > abs($m5_x1 - $half - $x_col) ? $m5_x0 + $half : $m5_x1 - $half}]
   set x_pad [expr {abs($m3_x0 + $half - $x_col) > abs($m3_x1 - $half - $x_col) ? $m3_x0 + $half : $m3_x1 - $half}]
+  # The Metal3 run ends 0.25 um inside the pad cell, on its 0.29 um deep
+  # inner port. Its last point stands 0.1 um short of that end, with 0.1 um
+  # of extension, so that the point itself lies on the pad pin and
+  # extraction joins the pin (with the default half-width extension the
+  # point lay outside the pin and the pad pin was left out of the net's
+  # parasitics); the drawn shape is the same.
+  set tip [expr {round(0.1 * $dbu)}]
+  set x_end [expr {$x_pad == $m3_x0 + $half ? $m3_x0 + $tip : $m3_x1 - $tip}]
   lassign $vias via_a xa ya via_b xb yb
   if { [[$via_a getTopLayer] getName] eq "Metal5" } {
     set via4 $via_a
@@ -69,27 +77,6 @@ foreach net [$block getNets] {
     set via3 $via_a
   }
 
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  $encoder newPath [$tech findLayer Metal5] ROUTED [$ndr getLayerRule [$tech findLayer Metal5]]
-  $encoder addPoint $x_pin $y_pin
-  $encoder addPoint $x_col $y_pin
-  $encoder addVia $via4
-  $encoder addPoint $x_col $y_pad
-  $encoder addVia $via3
-  $encoder addPoint $x_pad $y_pad
-  $encoder end
-  $net setNonDefaultRule $ndr
-  $net clearSpecial
-  foreach iterm [$net getITerms] {
-    $iterm clearSpecial
-  }
   # The chip port's pin lies on the bond pad, inside the bond pad's own pin.
   # On a routed net OpenRCX stops on that (ODB-0420, tilepin inside iterm;
   # first r10 final stage), and taking the bond pad's pin off the net made
@@ -98,7 +85,8 @@ foreach net [$block getNets] {
   # it outside the pad cell, where it touches no instance pin; the bond pad
   # stays on the net. The package still bonds at the bond pad, which the
   # pad cell joins to this wire (pad-to-lead list, Lockyer-QBOX
-  # specification, section 12).
+  # specification, section 12). The wire gets a point inside that pin, so
+  # that extraction joins the port as well as the pad pin at its end.
   set pad ""
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadAnalog" } {
@@ -116,6 +104,29 @@ foreach net [$block getNets] {
   } else {
     set pin_x1 [$pad_box xMin]
     set pin_x0 [expr {$pin_x1 - $dbu}]
+  }
+  set x_mid [expr {($pin_x0 + $pin_x1) / 2}]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer Metal5] ROUTED [$ndr getLayerRule [$tech findLayer Metal5]]
+  $encoder addPoint $x_pin $y_pin
+  $encoder addPoint $x_col $y_pin
+  $encoder addVia $via4
+  $encoder addPoint $x_col $y_pad
+  $encoder addVia $via3
+  $encoder addPoint $x_mid $y_pad
+  $encoder addPoint $x_end $y_pad $tip
+  $encoder end
+  $net setNonDefaultRule $ndr
+  $net clearSpecial
+  foreach iterm [$net getITerms] {
+    $iterm clearSpecial
   }
   set bterm [lindex $bterms 0]
   foreach bpin [$bterm getBPins] {
