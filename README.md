@@ -72,10 +72,13 @@ Open (each stands in signoff/pending with its figure):
   hold delay broke the func mode's 8 ns bound on scan_in (-3.54 ns). Func hold misses at the egress SRAM data pins
   by up to 0.16 ns, shift hold by up to 0.48 ns.
 - One antenna net (ratio 335 against 200 on Metal3).
-- The lanes' extraction is partial, since their port pins lie on the bond pads beyond the pad cells; and the
-  flow takes the bond pads' pins off the lane nets, because OpenRCX stops on a routed net whose port lies inside
-  one of its instance pins, which the routing and lvs checks count as 16 shorts to unconnected pins. No way yet
-  keeps both extraction and the netlist whole; the analog supply pads of r11 take the same way for gatesim's sake.
+- On r10 the lanes' extraction was partial, since their port pins lay on the bond pads beyond the pad cells, and
+  the flow took the bond pads' pins off the lane nets, because OpenRCX stops on a routed net whose port pin lies
+  inside one of its instance pins; routing and lvs counted that as 16 shorts to unconnected pins. The lane hook
+  (286a889) now puts each lane port's pin on the lane's own Metal3 at the pad edge and keeps the bond pads on the
+  nets. Run on the r10 routed database, OpenRCX then joins port, PHY pin and pad pin of every lane; no full pass
+  has used the hook yet. The analog supply pads' pins, which r11 leaves open in the final netlist for gatesim's
+  sake, will show as the same kind of short in routing and lvs.
 - The final netlist joins each rail's two analog supply pad pins on one net, on which the sign-off's gate-level
   model of sg13g2_IOPadAnalog loops, so gatesim on the final netlist, power and ir did not build; the core IR drop
   is therefore not measured by the sign-off.
@@ -88,8 +91,11 @@ Open (each stands in signoff/pending with its figure):
   carry its own fill (doc/integration.rst, section 4).
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
 - Run r11, started from the r10 placement with fixes for the first four items above (no delay cells on the
-  transmit scan legs, design repair with global-route parasitics, the analog supply pad pins left open in the final
-  netlist, a transition on the lane ports), was not finished when this landing was made.
+  transmit scan legs, ORFS's design and timing repair with global-route parasitics, the analog supply pad pins left
+  open in the final netlist, a transition on the lane ports), was not finished when this landing was made. Its
+  repair at global route reached setup +0.002 ns and hold +0.051 ns with global-route parasitics (157 buffers,
+  347 resized cells, 44 hold buffers, 34 minutes); detailed routing was running. Its figures are not in the
+  table above.
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
@@ -106,14 +112,17 @@ The test command, which CI runs, is:
 It runs the sign-off groups lock, design, bench, mutants and coverage, the PHY arc check, the four-state reset
 simulation (`make xcheck`), the flow through placement without the setup repair (`make place PLACE_REPAIR=0`) with
 its checks, `signoff run --early` on the placed database, the floorplan check (`make check-floorplan`) and the scan
-shift simulation. It passed on a clean clone of 7eb1c81 in 28 minutes on the 15-core machine (function group 6.5,
-placement 16, early run 2.7, scan shift 2.2); later commits change only documents, run records and signoff/pending.
+shift simulation. It passed on a clean clone of fa9912e in 33 minutes (function group 11, placement 16, early run
+3.2, scan shift 2.3), run with 4 flow threads at low priority beside a sign-off run and a flow run on the 15-core
+machine; with the machine to itself and 8 threads it took 28 minutes (7eb1c81). Later commits change only the lane
+hook of the routing stage (which CI does not reach), documents, run records and signoff/pending.
+
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
 | `make handoff` | hand-off set in build/handoff: sealed GDS, final netlist, DEF, SPEF, SDC, PHY views, SHA-256 manifest |
 | `make own-checks` | clock tree, analog drop and density, TopMetal2 spacing, scan shift, four-state check |
