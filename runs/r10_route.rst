@@ -145,3 +145,21 @@ long as the core's. Run r11 starts from the r10 placement
 with no delay cells on the transmit legs, ORFS's design and timing repair at
 global route, the analog supply pads' pins left open in the final netlist,
 and a 0.1 ns input transition on the lane inouts.
+
+6. Lane hook after r10
+----------------------
+
+The hook was changed twice after this pass and run on the r10 routed
+database (5_2_route) in a scratch session, not in a full pass: each lane
+port's pin moves onto the lane's Metal3 at the pad edge, the bond pads stay
+on the lane nets, and the wire has points inside the moved port pin and on
+the pad pin. OpenRCX then completed and wrote all three pins of each lane
+into the SPEF. `signoff run --only routing,parasitics` on that scratch
+database found no short on a lane, 23 ports above Metal5 (the lanes' 16 no
+longer among them), 8 shorts between the PHY rails and the analog supply
+pads' pins that the hook leaves open (the r11 choice, against gatesim's
+model loop), and the lanes still partial in extraction, since the bond-pad
+pin on each lane net is reached by no wire. It also counted 16,147 Metal2,
+2,180 Metal3 and 614 Metal4 minimum-area items and one NS_Metal item that
+the r10 final database did not show; the scratch database lacks the final
+stage's fill and was not examined further.

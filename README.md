@@ -76,9 +76,11 @@ Open (each stands in signoff/pending with its figure):
   the flow took the bond pads' pins off the lane nets, because OpenRCX stops on a routed net whose port pin lies
   inside one of its instance pins; routing and lvs counted that as 16 shorts to unconnected pins. The lane hook
   (286a889) now puts each lane port's pin on the lane's own Metal3 at the pad edge and keeps the bond pads on the
-  nets. Run on the r10 routed database, OpenRCX then joins port, PHY pin and pad pin of every lane; no full pass
-  has used the hook yet. The analog supply pads' pins, which r11 leaves open in the final netlist for gatesim's
-  sake, will show as the same kind of short in routing and lvs.
+  nets. Run on the r10 routed database, OpenRCX then joins port, PHY pin and pad pin of every lane, and the
+  sign-off's routing check on that database found no lane short and 23 ports above Metal5 in place of 39; its
+  parasitics check still counts the 16 lanes partial, since each lane's bond-pad pin is reached by no wire. The
+  analog supply pads' pins, which r11 leaves open in the final netlist for gatesim's sake, showed there as 8
+  shorts to unconnected pins, the trade-off against gatesim, power and ir. No full pass has used the hook yet.
 - The final netlist joins each rail's two analog supply pad pins on one net, on which the sign-off's gate-level
   model of sg13g2_IOPadAnalog loops, so gatesim on the final netlist, power and ir did not build; the core IR drop
   is therefore not measured by the sign-off.
