@@ -132,6 +132,11 @@ clocks         clock-pin slew 344 ps at typical on ten transmit-tree pins; shift
 routing        16 shorts to the bond pads' pins taken off the lane nets; the 39 ports on
                the bond pads' TopMetal2 counted above Metal5 (tool row); opens pass
 lvs            24 of 25; the same 16 bond-pad pins as shorts; the PHY edge and opens pass
+drc            no verdict when this record was written; the density deck found 67 items
+               (global Metal2 density under 35%, M2.j; 800 um windows under 25% on Metal1
+               to Metal5 and Activ near the unfilled PHY areas), the back-end deck 1,120
+               items of the recommended rule Pad.fR at the pad cells; six of seven main-deck
+               partitions, the front-end and well decks found nothing
 =============  ============================================================================
 
 5. Worst paths and what follows

@@ -37,7 +37,7 @@ The design is **not signed off**. The whole sign-off of r10 (build/signoff_r10) 
 README was written; every other check had ended, and each miss stands in signoff/pending with its figure and cause.
 Passed: lock, design, placement, size, structure, bench, grid, coverage, crossings, macros, corners, sdc, exceptions,
 constrained, mutants, equiv and rtl. Open: antenna, parasitics, electrical, slack, power, ir, gatesim, clocks,
-routing and lvs (see below); drc has no verdict yet and stands in no pending row. The RTL was frozen at ccf5119; the
+routing and lvs (see below); drc has no verdict yet, and what its finished decks found stands in a pending row. The RTL was frozen at ccf5119; the
 one change since (0d5daed) removes the analog supply pads' logic ports, as the r09 sign-off called for. The die
 outline that the frozen synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification,
 section 11.1).
@@ -89,8 +89,11 @@ Open (each stands in signoff/pending with its figure):
 - Clocks: clock-pin slew 344 ps at typical on ten transmit-tree pins, and the shift-mode port skew of the transmit
   registers (2.78 ns).
 - lvs passes 24 of 25 items; its miss is the same 16 bond-pad pins, which it counts as shorts to unconnected pins.
-- Density: with the abstract PHY GDS, local density windows around the PHYs fall short; the analog team's GDS must
-  carry its own fill (doc/integration.rst, section 4).
+- drc of r10 had not ended at this landing. Its finished decks found: the global Metal2 density under the kit's
+  35% (M2.j) and 800 um windows under 25% coverage on Metal1 to Metal5 and Activ (MnFil.h, AFil.g2), where the PHY
+  areas carry no fill and the abstract PHY GDS only pins (the analog team's GDS must carry its own fill,
+  doc/integration.rst, section 4), and 1,120 items of the recommended rule Pad.fR at the kit's pad cells. Whether
+  the sign-off counts the recommended items is not known yet.
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
 - Run r11, started from the r10 placement with fixes for the first four items above (no delay cells on the
   transmit scan legs, ORFS's design and timing repair with global-route parasitics, the analog supply pad pins left
