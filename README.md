@@ -15,7 +15,7 @@ The table gives each target of the Lockyer-QBOX implementation specification (se
 measured figure, the run that made it and the commit of its inputs. Run r10 is the second full pass: the RTL of
 0d5daed (the frozen RTL with the analog supply pads' logic ports removed) through the flow of 0d5daed, with the lane hook's
 bond-pad change committed beside the r10 record, to the sealed, filled GDS, then the whole sign-off and the project's own checks
-(runs/r10_route.rst). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
+(runs/r10_route.rst, with an excerpt of the sign-off log in runs/r10_signoff_excerpt.txt). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -94,6 +94,9 @@ Open (each stands in signoff/pending with its figure):
   areas carry no fill and the abstract PHY GDS only pins (the analog team's GDS must carry its own fill,
   doc/integration.rst, section 4), and 1,120 items of the recommended rule Pad.fR at the kit's pad cells. Whether
   the sign-off counts the recommended items is not known yet.
+- routing counts the 39 signal ports on the bond pads' TopMetal2 as nets above Metal5. This stands in a 'tool:'
+  row, tried again with signoff 1.6d on r10 with the same result; the project's floorplan check, run on the r10
+  final database, found no signal wire on TopMetal1 or TopMetal2.
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
 - Run r11, started from the r10 placement with fixes for the first four items above (no delay cells on the
   transmit scan legs, ORFS's design and timing repair with global-route parasitics, the analog supply pad pins left
