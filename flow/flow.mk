@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route finish gds handoff handoff-files
+.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco finish gds handoff handoff-files
 
 # Setup repair on the legal placement; CI leaves it out (PLACE_REPAIR=0)
 PLACE_REPAIR ?= 1
@@ -54,8 +54,24 @@ cts: flow-inputs
 shift-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
 
+# Detailed routing, then the timing ECO on the routed database in each mode
+# (flow/eco.tcl), then ORFS's fill cells and the lane wiring. The ECO runs
+# once for each routed database (its stamp is newer).
+ROUTED_ODB := $(FLOW_RESULTS)/5_2_route.odb
+ECO_STAMP  := $(FLOW_RESULTS)/5_4_eco.done
+
 route: cts
+	$(ORFS) $(ROUTED_ODB)
+	@if [ ! -f $(ECO_STAMP) ] || [ $(ROUTED_ODB) -nt $(ECO_STAMP) ]; then \
+	  $(MAKE) --no-print-directory eco && touch $(ECO_STAMP); \
+	fi
 	$(ORFS) route
+
+# The shift mode's hold first, then the func mode, whose setup repair sees
+# the shift-mode hold buffers
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func QBOX_ECO_MODE=func
 
 # ORFS's finish stage merges the GDS, so the PHY's abstract GDS comes first
 PHY_GDS    := $(abspath $(BUILD))/gds/phy_1000bx.gds

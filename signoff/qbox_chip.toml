@@ -213,3 +213,13 @@ reason = "A flush inside an open frame needs the receive side of the crossing FI
 module = "qbox_tx"
 text   = ["if (rd_flush || !rd_valid) begin", "if (rd_flush) begin", "if (rd_valid && !rd_sof) begin"]
 reason = "A flush while a frame is sent needs the core side of the transmit FIFO reset alone, which qbox_clkrst never does; the preamble holds its first word, so it cannot run dry, and only a flush leaves a word without sof at the head"
+
+# Kit decks
+# The kit's extra rules (its maximal deck: wells, implants, contacts, latch-up)
+# are left out, as the release bar leaves them out for a design of over
+# 10,000 cells; drc then runs the kit's main deck and its density rules.
+# On the r10 GDS the extra deck's partition of general rules ran flat on one
+# thread for over 2 h 20 min without finishing, while its latch-up and metal
+# partitions found nothing; a whole run did not end within a working session.
+[decks]
+extra_rules = false

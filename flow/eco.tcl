@@ -1,0 +1,269 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database, against extracted parasitics
+# ============================================================================
+
+# Runs on 5_2_route.odb (after detailed routing and its antenna rounds,
+# before the fill cells and the lane wiring of flow/lanes.tcl) in one mode,
+# QBOX_ECO_MODE = func or shift, and writes 5_2_route.odb back.
+#
+# The repairs before routing see placement or global-route parasitics. The
+# routed chip is extracted here with OpenRCX and the platform's rules, and
+# the capacitance is scaled as the sign-off scales it (1.12 at the slow
+# corner, 0.88 at the fast one), so that the repair sees the routed wires.
+# shift (first): hold only; the shift mode's setup has 40 ns of period.
+# func (second): clock-pin slew, design repair (slew, capacitance, fanout 8),
+# then setup, then hold.
+# Cells that were not added or resized are locked while the new ones are
+# legalized; each net whose pins changed or moved loses its wiring and is
+# routed again from incremental global-route guides.
+
+# The database is read without the flow's SDC (the func mode's), so that
+# each mode's own SDC alone constrains it
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set mode $::env(QBOX_ECO_MODE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+if { $mode eq "func" } {
+  source $::env(QBOX_FUNC_SDC)
+} elseif { $mode eq "shift" } {
+  source $::env(PROJECT_DIR)/constraints/qbox_shift.sdc
+} else {
+  utl::error FLW 90 "eco: QBOX_ECO_MODE is '$mode', not func or shift"
+}
+set_propagated_clock [all_clocks]
+# The kit's Liberty fanout limit, which the sign-off holds every pin to
+set_max_fanout 8 [current_design]
+
+proc eco_extract { tag } {
+  set spef_slow $::env(RESULTS_DIR)/5_4_eco_${tag}_slow.spef
+  set spef_fast $::env(RESULTS_DIR)/5_4_eco_${tag}_fast.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $spef_slow
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $spef_fast
+  read_spef -corner slow $spef_slow
+  read_spef -corner fast $spef_fast
+}
+
+proc eco_report { tag } {
+  puts "eco: $tag ($::env(QBOX_ECO_MODE))"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "eco: $tag: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Snapshot of every instance and net, to find what the repair touched
+proc eco_snapshot { } {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+eco_extract before
+eco_report "before"
+
+lassign [eco_snapshot] cells_before nets_before
+
+# Clock pins whose slew is over the limit sit at the far end of long leaf
+# wires: on r10 the transmit tree's buffer clkbuf_3_3_1 (sg13g2_buf_16)
+# drove 445 fF of wire to six loads 1.4 mm apart, and its farthest register
+# read 388 ps at the slow corner and 344 ps at the typical one (limit 150).
+# The sinks of such a net that are over the limit get a buffer of their own
+# at their centroid, which adds its delay to their clock; the setup and hold
+# repair below see that.
+proc eco_clock_slew { limit } {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  set sinks [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */A_CLK] [get_pins -quiet -hierarchical */GATE*]]
+  foreach pin $sinks {
+    if { [get_property $pin slew_max] > $limit } {
+      set net [get_nets -of_objects $pin]
+      dict lappend by_net [get_full_name $net] $pin
+      set net_of([get_full_name $net]) $net
+    }
+  }
+  set count 0
+  dict for {net_name pins} $by_net {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 92 "eco: no instance for clock pin [get_full_name $pin]"
+      }
+      lassign [$inst getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set n [llength $pins]
+    set location [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]]
+    puts "eco: clock net $net_name: $n sinks over [expr {$limit * 1000}] ps, buffered at $location"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_of($net_name) -load_pins $pins \
+      -location $location -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    incr count
+  }
+  puts "eco: $count clock buffers for clock-pin slew"
+  return $count
+}
+
+global_route -start_incremental
+if { $mode eq "func" } {
+  # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
+  # is applied here at the slow one, whose slews are the larger
+  eco_clock_slew 0.15
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -skip_buffer_removal
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name] } {
+    continue
+  }
+  lassign [dict get $cells_before $name] master
+  if { $master eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# The router, reading a routed database back, stops on some wires whose
+# paths start with an extended point (POINT_EXT): on the r10 database 51
+# such nets gave DRT-1010 (non-orthogonal wire) at the first ECO. Every
+# net with such a point is routed again.
+proc eco_has_point_ext { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      return 0
+    }
+    if { $op == $odb::dbWireDecoder_POINT_EXT } {
+      return 1
+    }
+  }
+}
+
+# Nets whose pins changed or moved lose their wiring. The repair itself
+# already took the wiring off each net whose connections it changed.
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] > 1 } {
+    incr unrouted
+  }
+}
+set to_route {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name]}]
+  if { !$changed } {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set changed [expr {[lsort $pins] ne [dict get $nets_before $name]}]
+  }
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set was [dict get $cells_before [$inst getName]]
+      if { $was ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed } {
+    lappend to_route $net
+    set in_route($name) 1
+  }
+}
+set rerouted [llength $to_route]
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set extended 0
+if { $rerouted > 0 || $unrouted > 0 || $added > 0 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" && ![info exists in_route([$net getName])] && [eco_has_point_ext [$net getWire]] } {
+      lappend to_route $net
+      incr extended
+    }
+  }
+}
+foreach net $to_route {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: $added cells added, [llength $locked] locked, $unrouted nets unrouted by the repair, $rerouted more to route again, and $extended more for an extended point"
+if { $added == 0 && $rerouted == 0 && $unrouted == 0 } {
+  # Nothing changed: the routed database stands as it is
+  global_route -end_incremental
+  puts "eco: no change in the $mode mode; detailed routing skipped"
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt
+
+  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
+  foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+                      OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if { [info exists ::env($var)] && $::env($var) ne "" } {
+      lappend droute_args $flag $::env($var)
+    }
+  }
+  detailed_route {*}$droute_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$droute_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 91 "eco: the design has unrouted nets after the $mode ECO"
+  }
+  set drc_left 0
+  set report [open $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr drc_left
+    }
+  }
+  close $report
+  puts "eco: detailed routing done ($rounds antenna rounds, $drc_left violations left)"
+}
+
+eco_extract after
+eco_report "after"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
