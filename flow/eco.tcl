@@ -8,9 +8,17 @@
 # QBOX_ECO_MODE = func or shift, and writes 5_2_route.odb back.
 #
 # The repairs before routing see placement or global-route parasitics. The
-# routed chip is extracted here with OpenRCX and the platform's rules, and
-# the capacitance is scaled as the sign-off scales it (1.12 at the slow
-# corner, 0.88 at the fast one), so that the repair sees the routed wires.
+# routed chip is extracted with OpenRCX and the platform's rules, and the
+# capacitance is scaled as the sign-off scales it (1.12 at the slow corner,
+# 0.88 at the fast one), so that the repair sees the routed wires.
+# Extraction reorders the database's wires, and the router, reading such
+# wires back, found 250,583 violations at 30% of its first pass on the r11
+# database (against 8 on the same database unextracted) and, on r10,
+# stopped with DRT-1010 (non-orthogonal wire). So QBOX_ECO_STEP = extract
+# writes the SPEF in a session of its own, whose database is not kept, and
+# QBOX_ECO_STEP = repair reads it, repairs and routes, writes the database,
+# and only then extracts again for its report.
+#
 # shift (first): hold only; the shift mode's setup has 40 ns of period.
 # func (second): clock-pin slew, design repair (slew, capacitance, fanout 8),
 # then setup, then hold.
@@ -49,8 +57,11 @@ proc eco_extract { tag } {
   write_spef $spef_slow
   adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
   write_spef $spef_fast
-  read_spef -corner slow $spef_slow
-  read_spef -corner fast $spef_fast
+}
+
+proc eco_read_spef { tag } {
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_${tag}_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_${tag}_fast.spef
 }
 
 proc eco_report { tag } {
@@ -79,7 +90,15 @@ proc eco_snapshot { } {
   return [list $cells $nets]
 }
 
-eco_extract before
+set step $::env(QBOX_ECO_STEP)
+if { $step eq "extract" } {
+  eco_extract $mode
+  puts "eco: parasitics of the routed database written for the $mode repair"
+  exit
+} elseif { $step ne "repair" } {
+  utl::error FLW 93 "eco: QBOX_ECO_STEP is '$step', not extract or repair"
+}
+eco_read_spef $mode
 eco_report "before"
 
 lassign [eco_snapshot] cells_before nets_before
@@ -107,7 +126,7 @@ proc eco_clock_slew { limit } {
     set xs 0.0
     set ys 0.0
     foreach pin $pins {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if { $inst == "NULL" } {
         utl::error FLW 92 "eco: no instance for clock pin [get_full_name $pin]"
       }
@@ -127,6 +146,8 @@ proc eco_clock_slew { limit } {
   return $count
 }
 
+# The global router's layers and capacity adjustments, as at global routing
+source $::env(PROJECT_DIR)/flow/fastroute.tcl
 global_route -start_incremental
 if { $mode eq "func" } {
   # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
@@ -156,24 +177,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
-
-# The router, reading a routed database back, stops on some wires whose
-# paths start with an extended point (POINT_EXT): on the r10 database 51
-# such nets gave DRT-1010 (non-orthogonal wire) at the first ECO. Every
-# net with such a point is routed again.
-proc eco_has_point_ext { wire } {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { 1 } {
-    set op [$decoder next]
-    if { $op == $odb::dbWireDecoder_END_DECODE } {
-      return 0
-    }
-    if { $op == $odb::dbWireDecoder_POINT_EXT } {
-      return 1
-    }
-  }
-}
 
 # Nets whose pins changed or moved lose their wiring. The repair itself
 # already took the wiring off each net whose connections it changed.
@@ -214,19 +217,10 @@ foreach net [$block getNets] {
 }
 set rerouted [llength $to_route]
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-set extended 0
-if { $rerouted > 0 || $unrouted > 0 || $added > 0 } {
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" && ![info exists in_route([$net getName])] && [eco_has_point_ext [$net getWire]] } {
-      lappend to_route $net
-      incr extended
-    }
-  }
-}
 foreach net $to_route {
   odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $added cells added, [llength $locked] locked, $unrouted nets unrouted by the repair, $rerouted more to route again, and $extended more for an extended point"
+puts "eco: $added cells added, [llength $locked] locked, $unrouted nets unrouted by the repair, $rerouted more to route again"
 if { $added == 0 && $rerouted == 0 && $unrouted == 0 } {
   # Nothing changed: the routed database stands as it is
   global_route -end_incremental
@@ -263,7 +257,10 @@ if { $added == 0 && $rerouted == 0 && $unrouted == 0 } {
   puts "eco: detailed routing done ($rounds antenna rounds, $drc_left violations left)"
 }
 
-eco_extract after
-eco_report "after"
-
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The report after the repair, from a new extraction of the database just
+# written (this session's database is not written again)
+eco_extract ${mode}_after
+eco_read_spef ${mode}_after
+eco_report "after"

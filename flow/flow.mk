@@ -54,24 +54,20 @@ cts: flow-inputs
 shift-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
 
-# Detailed routing, then the timing ECO on the routed database in each mode
-# (flow/eco.tcl), then ORFS's fill cells and the lane wiring. The ECO runs
-# once for each routed database (its stamp is newer).
-ROUTED_ODB := $(FLOW_RESULTS)/5_2_route.odb
-ECO_STAMP  := $(FLOW_RESULTS)/5_4_eco.done
-
 route: cts
-	$(ORFS) $(ROUTED_ODB)
-	@if [ ! -f $(ECO_STAMP) ] || [ $(ROUTED_ODB) -nt $(ECO_STAMP) ]; then \
-	  $(MAKE) --no-print-directory eco && touch $(ECO_STAMP); \
-	fi
 	$(ORFS) route
 
-# The shift mode's hold first, then the func mode, whose setup repair sees
-# the shift-mode hold buffers
+# Timing ECO on the routed database (flow/eco.tcl), shift-mode hold first,
+# then the func mode, whose setup repair sees the shift-mode hold buffers.
+# Not part of the chain: its detailed routing on the r12 database diverged
+# (731,931 violations at 80% of the first pass, against 15,446 at the end of
+# the first pass of a whole route) and was stopped, so the stage is open
+# (runs/r11_route.rst). Run it by hand on a copy of a routed database.
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func QBOX_ECO_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract QBOX_ECO_MODE=shift QBOX_ECO_STEP=extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift QBOX_ECO_STEP=repair
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func_extract QBOX_ECO_MODE=func QBOX_ECO_STEP=extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func QBOX_ECO_MODE=func QBOX_ECO_STEP=repair
 
 # ORFS's finish stage merges the GDS, so the PHY's abstract GDS comes first
 PHY_GDS    := $(abspath $(BUILD))/gds/phy_1000bx.gds

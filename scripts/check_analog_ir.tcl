@@ -216,10 +216,26 @@ proc solve_rail { net phy pin } {
     }
   }
 
-  # Sources at the analog pads' inner ports, sink at the PHY pin
+  # Sources at the analog pads' inner ports, sink at the PHY pin. The pads
+  # are found by name (u_pad_phyN_PIN0 and 1, as the floorplan places them),
+  # since the final netlist leaves their pad pins off the rail: the straps
+  # reach them by metal, which is what is measured here.
   set sources {}
   set pads {}
-  foreach iterm [$net getITerms] {
+  set terminals [$net getITerms]
+  regexp {([0-9]+)$} [$phy getName] -> phy_index
+  foreach lead {0 1} {
+    set pad_inst [[ord::get_db_block] findInst "u_pad_phy${phy_index}_${pin}${lead}"]
+    if { $pad_inst == "NULL" } {
+      miss "[$net getName]: no pad u_pad_phy${phy_index}_${pin}${lead}"
+      continue
+    }
+    set pad_iterm [$pad_inst findITerm pad]
+    if { [lsearch -exact $terminals $pad_iterm] < 0 } {
+      lappend terminals $pad_iterm
+    }
+  }
+  foreach iterm $terminals {
     set master [[$iterm getInst] getMaster]
     set is_pad [expr {[$master getName] eq "sg13g2_IOPadAnalog"}]
     set is_pin [expr {[$iterm getInst] eq $phy && [[$iterm getMTerm] getName] eq $pin}]

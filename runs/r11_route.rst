@@ -1,0 +1,126 @@
+r11: third full pass, with the repair at global route
+=====================================================
+
+This pass started from the r10 placement (the RTL of 0d5daed, whose netlist
+and placement r11 shares with r10) and ran the flow of fa9912e with the lane
+hook of 286a889, on 8 threads: clock trees and their repair 8 minutes, the
+shift-mode repair 3, global routing with ORFS's design and timing repair 51,
+detailed routing 92 (three passes, the second and third after antenna
+diodes), the final stage 8, GDS merge, seal ring and fill 1. The whole
+sign-off (`signoff run signoff/qbox_chip.toml --out build/signoff_r11`, with
+the configuration of 014cf41, which leaves out the kit's extra DRC rules)
+and the project's own checks (`make own-checks`) ran on the sealed, filled
+GDS and the final database.
+
+1. What changed from r10
+------------------------
+
+=================================  ===========================================================
+Change                             Cause (r10 figure)
+=================================  ===========================================================
+No delay cells on the transmit     Transmit registers clocked 2.8 ns late in the shift mode
+scan legs (flow/clock_trunk.tcl)   (port skew 2.78 ns); scan_in to the transmit chain head
+                                   -3.54 ns in the func mode
+ORFS's design and timing repair    Func setup -1.309 ns on long routed nets of drive-1 gates
+at global route                    that the tree-stage repair saw with placement parasitics
+(SKIP_INCREMENTAL_REPAIR = 0)
+Analog supply pads' pins left      The final netlist's bench did not build (gatesim, power
+open in the final netlist          and ir): two pad pins on one rail made the gate-level
+(flow/lanes.tcl)                   model of sg13g2_IOPadAnalog loop on itself
+Lane ports' pins on the lanes'     16 shorts to the bond pads' pins, lanes partial in
+Metal3, bond pads kept on the      extraction, 39 ports above Metal5
+lane nets (flow/lanes.tcl)
+Input transition 0.1 ns on the     200 ns of slew at the PHY lane pins
+inout ports (constraints)
+=================================  ===========================================================
+
+2. Stages
+---------
+
+Against the built tree, after the two setup and two hold rounds, setup read
+-0.16 ns (TNS -0.74 ns) and hold +0.05 ns with placement parasitics, as on
+r10. The shift-mode step found setup -1.37 ns and hold -4.05 ns and ended
+at +0.76 ns and +0.05 ns.
+
+Global routing ended with no overflow at 20.1% usage (Metal2 38.8%, Metal3
+32.9%, Metal4 19.0%, Metal5 7.7%). The repair with global-route parasitics
+started at -1.229 ns (2,230 endpoints) and reached +0.002 ns setup and
++0.051 ns hold (157 buffers, 347 cells resized up, 25 buffers removed, 44
+hold buffers; 34 minutes). Three antenna rounds took the violations from 36
+to 1. Detailed routing::
+
+  [INFO DRT-0199]   Number of violations = 0.      (first pass, 49 minutes)
+  [INFO ANT-0002] Found 1 net violations.
+  [INFO DRT-0199]   Number of violations = 0.      (after the first diodes)
+  [INFO ANT-0002] Found 1 net violations.
+  [INFO DRT-0199]   Number of violations = 0.      (after the second)
+  [INFO ANT-0002] Found 1 net violations.
+
+3. Project's own checks
+-----------------------
+
+==========================================  ==================  ======================
+Check                                       Figure              Limit
+==========================================  ==================  ======================
+clk_core insertion from u_phy1/clk_core_o   0.934 to 1.971 ns   3.0 ns at most
+clk_core skew, all sinks / registers        1.037 / 0.612 ns    not limited
+Receive trees                               0.66 to 0.96 ns     about 0.9 ns
+Analog drop, avdd / avss                    4.45 / 9.56 mV      24 mV (2% of 1.2 V)
+Analog current density, worst ratio         0.33                1.0
+TopMetal2 wide-line spacing and shorts      0 and 0             0
+Scan shift, four chains                     pass                all bits
+Four-state reset simulation                 pass                no unknown output
+Utilization (cells and macros over core)    56.2%               starting 53%
+==========================================  ==================  ======================
+
+The analog drop check first failed on this database with "0 analog pads on
+the rail, not 2" for each rail: it found the pads through the rail's
+instance pins, and the final netlist now leaves the pads' pins off the
+rails. It now finds the two pads of each rail by name and their pins by
+metal, which is what it measures. On a scratch copy of the final database
+with u_pad_phy1_avdd1 moved 300 um away from its straps it failed with
+"no strap reaches u_pad_phy1_avdd1/pad" (ANALOG IR FAIL).
+
+4. Sign-off
+-----------
+
+(filled in below when the run ended)
+
+5. Worst paths
+--------------
+
+The worst func setup path, u_core/g_port[2].u_tx/launch_d[4] to
+u_phy2/tx0_d_i[4] (-0.861 ns), passes an sg13g2_nor2b_1 that drives 214 fF
+with 2.7 ns of slew (2.16 ns of delay), and its launching register is
+clocked at 2.07 ns while the PHY's tx_clk_i is clocked at 0.46 ns, so the
+transmit tree's register branch takes 1.6 ns of the budget. The next, such
+as u_core/g_ring[0].u_table/dq_key_q[0][38] to
+u_core/g_port[0].u_ingress/own_valid (-0.846 ns), pass flop outputs and
+drive-1 gates on long routed nets (an sg13g2_sdfrbpq_1 output at 295 fF and
+1.86 ns of slew, an sg13g2_o21ai_1 at 142 fF and 2.1 ns). The repair at
+global route had met these paths with global-route parasitics, so the
+routed wire is longer or more coupled than that estimate; each is a resize
+of one driver, which the timing ECO on the routed database (section 6)
+makes against extracted parasitics.
+
+6. Timing ECO on the routed database
+------------------------------------
+
+flow/eco.tcl repairs the routed database (5_2_route) against OpenRCX
+parasitics scaled as the sign-off scales them, one mode at a time, and
+routes the touched nets again. Its first version was tried on a copy of the
+r10 routed database: the extraction gave the sign-off's own figures
+(setup -3.54 ns, hold -0.16 ns, TNS -1047 ns), and the func repair took
+setup to -0.219 ns (TNS -3.0 ns) by resizing 478 cells and the hold to
++0.054 ns with 44 buffers, but detailed routing then stopped with DRT-1010
+(non-orthogonal wire) on 51 nets. On the r11 routed database the shift
+repair (29 hold buffers for -0.04 ns) went through, and detailed routing's
+first pass counted 250,583 violations at 30% and 731,931 at 80%, where a
+whole route counts 15,446 at its end; it was stopped. The same count came
+with the global router's layer settings loaded (an experiment that ran to
+60%), and a detailed route of the r11 routed database with no change and no
+extraction counted 8 violations at 30%. The extraction is therefore the
+likely cause: OpenRCX reorders the wires of the database it extracts, and
+the router read those wires back. The ECO now extracts in a session of its
+own whose database is not kept. Its run on r11 is recorded below, if it
+ended.
