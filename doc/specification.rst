@@ -715,4 +715,4 @@ flow, the sign-off and the testbench and are not part of this document. The
 area in section 11.1 after the first synthesis is the only measured input used
 here. The analog strap figures in section 13 are estimates; the drawn straps
 are measured by the project's analog check on each final layout (run records
-r09 and r10: 4.45 mV on avdd and 9.56 mV on avss).
+r09 to r11: 4.45 mV on avdd and 9.56 mV on avss).

@@ -84,7 +84,47 @@ with u_pad_phy1_avdd1 moved 300 um away from its straps it failed with
 4. Sign-off
 -----------
 
-(filled in below when the run ended)
+The whole run took 80 minutes (drc 81 minutes of it, beside the other checks,
+with the kit's extra rules left out) and ended with SIGNOFF FAIL. Passed: lock,
+design, size, placement, bench, structure, coverage, grid, crossings, macros,
+corners, exceptions, sdc, constrained, mutants, equiv, rtl and goals. power
+(6 items) and ir (7 items) passed every item of their own and failed only on
+their pending rows, written for r10, which are removed. record failed because
+the run was made without --record. The rest:
+
+=============  ============================================================================
+Check          r11 figure and cause
+=============  ============================================================================
+slack          Func setup -0.861 ns at the slow corner (644 of 33,099 endpoints, TNS -135
+               ns), see section 5; func hold -0.043, -0.028 and -0.028 ns (slow, typical,
+               fast) at u_core/g_port[1].u_egress/u_buffer/u_ram/A_DIN[60] and a reset
+               synchronizer; shift hold -0.043, -0.028 and -0.047 ns. r10: -1.309 ns,
+               -3.540 ns on scan_in, hold -0.156 ns, shift hold -0.482 ns.
+antenna        1 net, ratio 200.43 against 200 on Metal2 (fanout_phy_hold_5_net at a
+               cloned clock gate's SCE pin)
+parasitics     the 16 lane nets extracted in part: no wire reaches the bond pads' pins
+electrical     200 ns at the PHY lane pins (partial lane parasitics; the input transition on
+               the lane ports did not change it); 83 pins over 300 fF at the slow corner (to
+               500 fF), 188 slews over the limit; scan_en_delay7/X at 663 fF in shift
+clocks         clock-pin slew 315 ps at typical on nine transmit-tree pins (r10: 344 ps on
+               ten); shift port skew 1.574 ns at the receive capture registers (r10: 2.78 ns
+               at the transmit registers)
+gatesim        the final netlist's bench builds; 23 of 24 items pass; test=spi fails from
+               all four starts with short frames after its scan shift in test mode
+routing        8 shorts between the PHY analog rails and the analog supply pads' pins,
+               left open in the final netlist; 23 ports above Metal5 (tool row); no lane
+               short and no open
+lvs            24 of 25 items; 4 shorts, one for each analog rail with its two pads' pins
+drc            68 density items (M2.j 1, AFil.g2 5, M1Fil.h 2, M2Fil.h 21, M3Fil.h 20,
+               M4Fil.h 14, M5Fil.h 5); the main deck's front-end, back-end and well rules
+               found nothing; 1,120 Pad.fR markers where a bond pad meets its I/O cell are
+               noted by the sign-off and not counted
+=============  ============================================================================
+
+The figures of the run: bench cross latency 11 cycles, line rate 100%, power
+368.77 mW in the sign-off's summary at its power workload (the ir check's own
+log reads 172 mW on the core rails), setup slack -0.861 ns, hold slack -0.047
+ns, 89,952 timed endpoints.
 
 5. Worst paths
 --------------

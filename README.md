@@ -7,40 +7,42 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r10](runs/qbox_chip_route.png)
+![Sealed GDS of qbox_chip, run r11](runs/qbox_chip_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the latest
-measured figure, the run that made it and the commit of its inputs. Run r10 is the second full pass: the RTL of
-0d5daed (the frozen RTL with the analog supply pads' logic ports removed) through the flow of 0d5daed, with the lane hook's
-bond-pad change committed beside the r10 record, to the sealed, filled GDS, then the whole sign-off and the project's own checks
-(runs/r10_route.rst, with an excerpt of the sign-off log in runs/r10_signoff_excerpt.txt). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
+measured figure, the run that made it and the commit of its inputs. Run r11 is the third full pass: from the r10
+placement (the RTL of 0d5daed, the frozen RTL with the analog supply pads' logic ports removed) through the flow of
+fa9912e with the lane hook of 286a889 to the sealed, filled GDS, then the whole sign-off with the configuration of
+014cf41 (build/signoff_r11, every check ran to its end, drc included) and the project's own checks
+(runs/r11_route.rst, with an excerpt of the sign-off log in runs/r11_signoff_excerpt.txt). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, clk_core, 5% OCV, 250 ps uncertainty | WNS >= 0 | -1.309 ns on D pins (2,166 endpoints), -3.540 ns on one scan_in path; not met | r10, 0d5daed |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | -0.861 ns (644 endpoints, TNS -135 ns); not met | r11, fa9912e |
 | Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns) | r10 placement, 0d5daed |
-| Hold, slow, typical and fast corners, func | >= 0 | -0.156, -0.131 and -0.102 ns (4, 8 and 22 endpoints); not met | r10, 0d5daed |
-| Hold and recovery, shift mode | >= 0 | hold -0.482 ns (122 endpoints, slow), recovery met; not met | r10, 0d5daed |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r10, 0d5daed |
-| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r10 sign-off bench |
-| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r10 sign-off bench |
-| Starting utilization | 53% | 53.0% after placement; 56.5% final | r08, r10 |
-| Static IR drop, core rails | <= 3% | not measured by the sign-off (its ir check could not build the final netlist's bench, see Status); the flow's own estimate read 1.24% on VDD and 1.47% on VSS | r10 |
-| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit | r10, own check |
+| Hold, slow, typical and fast corners, func | >= 0 | -0.043, -0.028 and -0.028 ns (2, 4 and 11 endpoints); not met | r11, fa9912e |
+| Hold, shift mode | >= 0 | -0.043, -0.028 and -0.047 ns (3, 5 and 16 endpoints); not met; recovery met | r11, fa9912e |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r11, fa9912e |
+| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r11 sign-off bench |
+| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r11 sign-off bench |
+| Starting utilization | 53% | 53.0% after placement; 56.2% final | r08, r11 |
+| Static IR drop, core rails | <= 3% | 0.78% on VDD and on VSS (sign-off ir, whose log reads 172 mW on VDD; the power figure is 368.8 mW) | r11, fa9912e |
+| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r11, fa9912e |
 | Planned size | about 31,000 cells | 80,858 logic cells without ABC buffers, 16,157 flops, DESC_DEPTH 4 | r08, ccf5119 |
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of r10 (build/signoff_r10) was still running its drc when this
-README was written; every other check had ended, and each miss stands in signoff/pending with its figure and cause.
-Passed: lock, design, placement, size, structure, bench, grid, coverage, crossings, macros, corners, sdc, exceptions,
-constrained, mutants, equiv and rtl. Open: antenna, parasitics, electrical, slack, power, ir, gatesim, clocks,
-routing and lvs (see below); drc has no verdict yet, and what its finished decks found stands in a pending row. The RTL was frozen at ccf5119; the
-one change since (0d5daed) removes the analog supply pads' logic ports, as the r09 sign-off called for. The die
-outline that the frozen synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification,
-section 11.1).
+The design is **not signed off**. The whole sign-off of r11 ended with SIGNOFF FAIL: 18 checks passed; power and ir
+passed their items but failed on their pending rows, which described r10 and have been removed since; record failed,
+since that run was made without `--record` and runs/signoff.csv holds no figures yet; the rest stand in
+signoff/pending with their r11 figures. Passed: lock, design, size, placement, bench, structure, coverage, grid,
+crossings, macros, corners, exceptions, sdc, constrained, mutants, equiv, rtl and goals, and the items of power and
+ir. Open: slack, antenna, parasitics, electrical, clocks, gatesim, routing, lvs and drc (see below). The RTL was
+frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads' logic ports, as the r09 sign-off
+called for. The die outline that the frozen synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX
+specification, section 11.1).
 
 Closed:
 
@@ -50,15 +52,16 @@ Closed:
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
 - Placement within 1% of the period with scan, clock gates and OCV in (r08 to r10).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
-  below the taps; insertion 1.971 ns against 3.0 ns (runs/r07_clock_tree.rst, runs/r10_route.rst).
+  below the taps; insertion 1.971 ns against 3.0 ns (runs/r07_clock_tree.rst, runs/r11_route.rst).
 - Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn from the PHY pins
-  to their pads and routed (no open net at sign-off), fill cells without decaps, the kit's seal ring, metal and
-  front-end fill outside the PHY keep-outs, and the sealed GDS.
+  to their pads and routed, fill cells without decaps, the kit's seal ring, metal and front-end fill outside the
+  PHY keep-outs, and the sealed GDS. The kit's main DRC deck (front end, back end, wells) found nothing on r11.
 - Every clock-domain crossing of both modes listed under [[crossing]] (crossings passes); the final netlist is
   equal to the synthesized one (equiv) and to the RTL (rtl).
+- Core IR drop 0.78% and power from the final netlist's workload (sign-off power and ir items, r11).
 - PHY analog straps on TopMetal2 from their own pads, with the project's drop, current-density and TopMetal2
   spacing checks (runs/analog_supply.rst).
-- The project's own checks, all passing on r10: clock tree, analog drop and density, TopMetal2 spacing and shorts,
+- The project's own checks, all passing on r11: clock tree, analog drop and density, TopMetal2 spacing and shorts,
   scan shift through all four chains (28 lockup latches) and the four-state reset simulation. `make own-checks`
   runs them.
 - A hand-off set (`make handoff`): sealed GDS, final netlist, DEF and SPEF, both modes' constraints and the PHY
@@ -66,44 +69,38 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 
-- Setup after routing: drive-1 gates on long routed nets that the repair at the tree stage saw with placement
-  parasitics (a sg13g2_nor3_1 at 187 fF and 3.6 ns of slew, 2,166 D pins to -1.31 ns); and the chain head behind
-  a transmit mux, whose scan clock the four delay cells of r10 made 2.8 ns late in the shift mode, so that its shift
-  hold delay broke the func mode's 8 ns bound on scan_in (-3.54 ns). Func hold misses at the egress SRAM data pins
-  by up to 0.16 ns, shift hold by up to 0.48 ns.
-- One antenna net (ratio 335 against 200 on Metal3).
-- On r10 the lanes' extraction was partial, since their port pins lay on the bond pads beyond the pad cells, and
-  the flow took the bond pads' pins off the lane nets, because OpenRCX stops on a routed net whose port pin lies
-  inside one of its instance pins; routing and lvs counted that as 16 shorts to unconnected pins. The lane hook
-  (286a889) now puts each lane port's pin on the lane's own Metal3 at the pad edge and keeps the bond pads on the
-  nets. Run on the r10 routed database, OpenRCX then joins port, PHY pin and pad pin of every lane, and the
-  sign-off's routing check on that database found no lane short and 23 ports above Metal5 in place of 39; its
-  parasitics check still counts the 16 lanes partial, since each lane's bond-pad pin is reached by no wire. The
-  analog supply pads' pins, which r11 leaves open in the final netlist for gatesim's sake, showed there as 8
-  shorts to unconnected pins, the trade-off against gatesim, power and ir. No full pass has used the hook yet.
-- The final netlist joins each rail's two analog supply pad pins on one net, on which the sign-off's gate-level
-  model of sg13g2_IOPadAnalog loops, so gatesim on the final netlist, power and ir did not build; the core IR drop
-  is therefore not measured by the sign-off.
-- Electrical: 105 pins over 300 fF and slews up to 4.4 ns on long nets; the lane pins' slew read 200 ns without
-  an input transition on the lane ports.
-- Clocks: clock-pin slew 344 ps at typical on ten transmit-tree pins, and the shift-mode port skew of the transmit
-  registers (2.78 ns).
-- lvs passes 24 of 25 items; its miss is the same 16 bond-pad pins, which it counts as shorts to unconnected pins.
-- drc of r10 had not ended at this landing. Its finished decks found: the global Metal2 density under the kit's
-  35% (M2.j) and 800 um windows under 25% coverage on Metal1 to Metal5 and Activ (MnFil.h, AFil.g2), where the PHY
-  areas carry no fill and the abstract PHY GDS only pins (the analog team's GDS must carry its own fill,
-  doc/integration.rst, section 4), and 1,120 items of the recommended rule Pad.fR at the kit's pad cells. Whether
-  the sign-off counts the recommended items is not known yet.
-- routing counts the 39 signal ports on the bond pads' TopMetal2 as nets above Metal5. This stands in a 'tool:'
-  row, tried again with signoff 1.6d on r10 with the same result; the project's floorplan check, run on the r10
-  final database, found no signal wire on TopMetal1 or TopMetal2.
+- Setup after routing, -0.861 ns: the worst path, from a transmit launch register into u_phy2/tx0_d_i, passes an
+  sg13g2_nor2b_1 at 214 fF and 2.7 ns of slew, and its register is clocked 1.6 ns after the PHY's tx_clk_i; the
+  rest are flop outputs and drive-1 gates on long routed nets, which the repair at global route had met with
+  global-route parasitics. Hold misses by up to 0.047 ns at the egress SRAM data pins and a few registers.
+- The timing ECO on the routed database (flow/eco.tcl, `make eco`, not yet in the chain of `make`) repairs these
+  against extracted parasitics. Its extraction gave the sign-off's own figures on r10 and r11. Its first runs met a
+  router that read back wires reordered by the extraction (DRT-1010 on r10, 250,583 violations on r11); it now
+  extracts in a session of its own. Its run on r11 (r12) was not finished when this was written.
+- One antenna net (ratio 200.43 against 200 on Metal2).
+- The 16 lanes are extracted in part: no wire reaches the bond pad's pin on each lane net, which the kit's cells
+  join to the pad pin inside the cells; the lane pins then read 200 ns of slew (electrical).
+- Electrical: 83 pins over 300 fF and slews over the limit on long nets of drive-1 gates (slow corner).
+- Clocks: clock-pin slew 315 ps at typical on nine transmit-tree pins at the end of a 1.4 mm leaf wire, and a
+  shift-mode port skew of 1.574 ns at the receive capture registers, whose scan legs keep four delay cells.
+- gatesim: the final netlist's bench now builds and passes 23 of 24 items; test=spi fails from every start, with
+  short frames on three ports just after its scan shift in test mode and before the chip reset that follows. The
+  synthesized netlist has no scan chains and passes. The cause is not yet found (the bench's clearing of the
+  transmit log against that reset, or state that the shift leaves).
+- routing and lvs: the final netlist leaves the analog supply pads' pins open, so that the sign-off's gate-level
+  model of sg13g2_IOPadAnalog builds (two pad pins on one rail made it loop on itself, and gatesim, power and ir
+  did not build on r10); routing counts 8 shorts and lvs 4 where the straps join those pins by metal.
+- drc: 68 items of the kit's density rules: Metal2 to Metal4 under 25% in 800 um windows across the core and
+  Metal2 under its 35% global density, where the project's metal fill (scripts/finish_gds.py) is too sparse, and
+  Activ, Metal1 and Metal5 in the windows that hold a PHY area (no fill there, and the abstract PHY GDS holds only
+  pins; the analog team's GDS must carry its own fill, doc/integration.rst, section 4). The kit's extra rules are
+  left out (decks.extra_rules = false, as the release bar does for over 10,000 cells): their general partition ran
+  flat on one thread for over 2 h 20 min on r10 without ending, and again for 1 h 29 min before it was stopped; their
+  latch-up and metal partitions found nothing on r10.
+- routing counts the 23 signal ports on the bond pads' TopMetal2 as nets above Metal5. This stands in a 'tool:'
+  row; the project's floorplan check found no signal wire on TopMetal1 or TopMetal2 on the r09 and r10 final
+  databases.
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
-- Run r11, started from the r10 placement with fixes for the first four items above (no delay cells on the
-  transmit scan legs, ORFS's design and timing repair with global-route parasitics, the analog supply pad pins left
-  open in the final netlist, a transition on the lane ports), was not finished when this landing was made. Its
-  repair at global route reached setup +0.002 ns and hold +0.051 ns with global-route parasitics (157 buffers,
-  347 resized cells, 44 hold buffers, 34 minutes); detailed routing was running. Its figures are not in the
-  table above.
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
@@ -120,10 +117,10 @@ The test command, which CI runs, is:
 It runs the sign-off groups lock, design, bench, mutants and coverage, the PHY arc check, the four-state reset
 simulation (`make xcheck`), the flow through placement without the setup repair (`make place PLACE_REPAIR=0`) with
 its checks, `signoff run --early` on the placed database, the floorplan check (`make check-floorplan`) and the scan
-shift simulation. It passed on a clean clone of fa9912e in 33 minutes (function group 11, placement 16, early run
-3.2, scan shift 2.3), run with 4 flow threads at low priority beside a sign-off run and a flow run on the 15-core
-machine; with the machine to itself and 8 threads it took 28 minutes (7eb1c81). Later commits change only the lane
-hook of the routing stage (which CI does not reach), documents, run records and signoff/pending.
+shift simulation. It passed on a clean clone of c5e226d in 27 minutes (function group 6.9, placement 14.7, early
+run 2.8, scan shift 2.0), run with 4 flow threads at low priority beside a flow run on the 15-core machine; with the
+machine to itself and 8 threads it took 28 minutes (7eb1c81). Later commits change only documents, run records and
+signoff/pending.
 
 Other targets:
 
@@ -131,6 +128,7 @@ Other targets:
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
+| `make eco BUILD=...` | timing ECO on a routed database (flow/eco.tcl), shift then func; by hand, not in the chain |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
 | `make handoff` | hand-off set in build/handoff: sealed GDS, final netlist, DEF, SPEF, SDC, PHY views, SHA-256 manifest |
 | `make own-checks` | clock tree, analog drop and density, TopMetal2 spacing, scan shift, four-state check |
