@@ -113,7 +113,7 @@ lassign [eco_snapshot] cells_before nets_before
 proc eco_clock_slew { limit } {
   set block [ord::get_db_block]
   set by_net [dict create]
-  set sinks [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */A_CLK] [get_pins -quiet -hierarchical */GATE*]]
+  set sinks [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */A_CLK] [get_pins -quiet -hierarchical */GATE_N]]
   foreach pin $sinks {
     if { [get_property $pin slew_max] > $limit } {
       set net [get_nets -of_objects $pin]

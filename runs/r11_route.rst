@@ -162,5 +162,40 @@ with the global router's layer settings loaded (an experiment that ran to
 extraction counted 8 violations at 30%. The extraction is therefore the
 likely cause: OpenRCX reorders the wires of the database it extracts, and
 the router read those wires back. The ECO now extracts in a session of its
-own whose database is not kept. Its run on r11 is recorded below, if it
-ended.
+own whose database is not kept.
+
+7. r12: the timing ECO on the r11 routed database
+-------------------------------------------------
+
+`make eco` then `make gds` on a copy of the r11 database (build folder
+/var/cache/qbox/r12, 8 threads). Figures are the ECO's own, from OpenRCX with
+the sign-off's capacitance scaling; the sign-off was not run on r12.
+
+=====================  ===================================  ===================================
+Step                   Before                               After
+=====================  ===================================  ===================================
+shift (37 minutes)     setup +0.82 ns, hold -0.04 ns        hold 0.00 ns; 29 hold buffers; the
+                                                            router ended at 0 violations, one
+                                                            antenna round (3 nets)
+func (60 minutes)      setup -0.86 ns (TNS -134.28 ns),     setup -1.45 ns (TNS -323.55 ns),
+                       hold 0.00 ns; 198 slew and 93        hold -0.03 ns; 62 slew and 61
+                       capacitance violations               capacitance violations
+=====================  ===================================  ===================================
+
+The func step buffered 26 clock nets for clock-pin slew, repaired the design
+(22 cells resized, 61 buffers in 128 nets), took setup to -0.021 ns in its
+own timing (85 cells resized, 22 pin swaps) and hold to +0.004 ns (4
+buffers), and routed 541 nets again; the router ended at 0 violations, and
+two antenna rounds took the violations from 22 to 1. Its "before" figures
+equal the sign-off's r11 figures (-0.861 ns, TNS -135.2 ns), so the
+extraction is sound. The routed result is worse because the repair timed
+the nets it created by wire-load models (EST-0027, "no estimated
+parasitics", printed at the clock buffers and after the design repair): the
+worst path after the ECO, u_core/g_port[2].u_ingress/x_valid to
+u_core/g_port[0].u_egress/too_long[0] (-1.447 ns), passes a new
+fanout26587 (sg13g2_buf_1) that drives 320 fF with 2.0 ns of slew. The
+clock-pin step's pattern */GATE* also matched the clock gates' enable pins,
+so some of its 26 buffers went on enable nets (functionally neutral); the
+pattern is now */GATE_N, the lockup latches' clock pin. What follows: the
+ECO must give each net it creates or changes an estimate (global-route
+parasitics for those nets) or repair by sizing alone, and r12 is not used.

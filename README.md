@@ -73,10 +73,12 @@ Open (each stands in signoff/pending with its figure):
   sg13g2_nor2b_1 at 214 fF and 2.7 ns of slew, and its register is clocked 1.6 ns after the PHY's tx_clk_i; the
   rest are flop outputs and drive-1 gates on long routed nets, which the repair at global route had met with
   global-route parasitics. Hold misses by up to 0.047 ns at the egress SRAM data pins and a few registers.
-- The timing ECO on the routed database (flow/eco.tcl, `make eco`, not yet in the chain of `make`) repairs these
-  against extracted parasitics. Its extraction gave the sign-off's own figures on r10 and r11. Its first runs met a
-  router that read back wires reordered by the extraction (DRT-1010 on r10, 250,583 violations on r11); it now
-  extracts in a session of its own. Its run on r11 (r12) was not finished when this was written.
+- The timing ECO on the routed database (flow/eco.tcl, `make eco`, not in the chain of `make`) is not working yet.
+  Its extraction gives the sign-off's own figures (r10, r11). After it learnt to extract in a session of its own
+  (the router had read back wires that the extraction reordered: DRT-1010 on r10, 250,583 violations on r11), its
+  run on the r11 database (r12, no sign-off) repaired shift hold (29 buffers) and routed clean, but its func repair
+  timed the nets that it created by wire-load models (EST-0027), and routed setup came out at -1.45 ns against
+  r11's -0.86 ns (runs/r11_route.rst, section 7). r12 is not used.
 - One antenna net (ratio 200.43 against 200 on Metal2).
 - The 16 lanes are extracted in part: no wire reaches the bond pad's pin on each lane net, which the kit's cells
   join to the pad pin inside the cells; the lane pins then read 200 ns of slew (electrical).
