@@ -121,6 +121,12 @@ drc            68 density items (M2.j 1, AFil.g2 5, M1Fil.h 2, M2Fil.h 21, M3Fil
                noted by the sign-off and not counted
 =============  ============================================================================
 
+The run was repeated with --record (build/signoff_r11b, 64 minutes, with the
+pending file of 6d60750, which has no power and ir rows): every fail line
+was the same but for its report path, power and ir passed, record wrote
+runs/signoff.csv, and the verdict was SIGNOFF OPEN (20 passed; open: gatesim,
+routing, antenna, drc, lvs, parasitics, slack, clocks, electrical).
+
 The figures of the run: bench cross latency 11 cycles, line rate 100%, power
 368.77 mW in the sign-off's summary at its power workload (the ir check's own
 log reads 172 mW on the core rails), setup slack -0.861 ns, hold slack -0.047
