@@ -98,6 +98,16 @@ if { $step eq "extract" } {
 } elseif { $step ne "repair" } {
   utl::error FLW 93 "eco: QBOX_ECO_STEP is '$step', not extract or repair"
 }
+# The nets that the repair creates or changes are timed by placement
+# estimates, the rest by the extracted SPEF: the estimate is made first and
+# the SPEF read over it. A global-route estimate is not to be had here: the
+# global router skips every routed net (0 nets routed) and the estimate then
+# stops with EST-0005. On r12, without the estimate, the
+# repair timed its new nets by wire-load models (EST-0027), chose
+# sg13g2_buf_1 fanout buffers for 320 fF, and routed setup came out at
+# -1.45 ns against -0.86 ns before the ECO.
+source $::env(PROJECT_DIR)/flow/fastroute.tcl
+global_route -start_incremental
 eco_read_spef $mode
 eco_report "before"
 
@@ -146,13 +156,17 @@ proc eco_clock_slew { limit } {
   return $count
 }
 
-# The global router's layers and capacity adjustments, as at global routing
-source $::env(PROJECT_DIR)/flow/fastroute.tcl
-global_route -start_incremental
+# The clock buffers go in before the estimate: with a global-route one, the
+# resizer's legalization after insert_buffer stopped with a floating-point
+# exception (dpl::Opendp::pointOffMacro) on the first clock net
 if { $mode eq "func" } {
   # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
   # is applied here at the slow one, whose slews are the larger
   eco_clock_slew 0.15
+}
+estimate_parasitics -placement
+eco_read_spef $mode
+if { $mode eq "func" } {
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
 }

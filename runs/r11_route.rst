@@ -205,3 +205,39 @@ so some of its 26 buffers went on enable nets (functionally neutral); the
 pattern is now */GATE_N, the lockup latches' clock pin. What follows: the
 ECO must give each net it creates or changes an estimate (global-route
 parasitics for those nets) or repair by sizing alone, and r12 is not used.
+
+8. r13: the func ECO with placement estimates for its new nets
+---------------------------------------------------------------
+
+The func step alone (no shift step) on another copy of the r11 routed
+database (/var/cache/qbox/r13, 6 threads, 85 minutes), with flow/eco.tcl as
+committed beside this section. Two tries before it stopped: with a
+global-route estimate the resizer's legalization after insert_buffer ended
+in a floating-point exception (dpl::Opendp::pointOffMacro), and once the
+clock buffers went first the estimate stopped with EST-0005, since the
+global router skips every routed net (0 nets routed). The step now inserts
+the clock buffers, makes a placement estimate and reads the SPEF over it, so
+that only the nets it creates or changes are estimated; no EST-0027 was
+printed. Figures are the ECO's own (OpenRCX, the sign-off's scaling); the
+sign-off was not run on r13.
+
+=====================  ===================================  ===================================
+Step                   Before                               After
+=====================  ===================================  ===================================
+func (85 minutes)      setup -0.86 ns (TNS -135.22 ns),     setup -0.51 ns (TNS -157.45 ns),
+                       hold -0.04 ns; 198 slew and 93       hold +0.01 ns; 42 slew and 55
+                       capacitance violations               capacitance violations
+=====================  ===================================  ===================================
+
+It put 12 buffers on clock nets, repaired the design (23 resized, 68
+buffers in 129 nets), took setup to +0.001 ns in its own timing (80 cells
+resized up, 14 buffers, 14 pin swaps) and hold to +0.055 ns (16 buffers),
+and routed 589 nets again (128 unrouted by the repair, 461 with changed or
+moved pins); the router ended at 0 violations, and two antenna rounds took
+the antenna violations from 14 to 1. The worst slack improved by 0.35 ns and
+the total grew by 22 ns: the placement estimate still puts the new and
+changed nets shorter than they route, and each antenna round reroutes more
+of the chip. The stage stays out of the chain of `make`; the next steps are
+a sizing-only setup repair, the antenna repair before the timing repair, and
+a second round on the result.
+

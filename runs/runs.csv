@@ -11,3 +11,4 @@ r09,full,6_final,2520,-1.753,-912.3,-0.033,0,0,,,56.1,80858,first full pass of c
 r10,full,6_final,2520,-3.540,-1047,-0.157,0,0,,,56.5,80858,second full pass of the RTL of 0d5daed (analog supply pads without logic ports) with lanes drawn and routed; placed WNS -0.04; post-tree -0.16 (estimate); router 0 violations; 1 antenna net; setup misses at sign-off from long routed nets of drive-1 gates (2,166 D pins to -1.31 ns) and from shift hold delay on scan_in (-3.54 ns); whole sign-off see runs/r10_route.rst
 r11,full,6_final,2520,-0.861,-135.2,-0.043,0,0,,,56.2,80858,third full pass from the r10 placement with the flow of fa9912e and the lane hook of 286a889: no transmit scan-leg delay cells; repair at global route (+0.002 ns with global-route parasitics); router 0 violations; 1 antenna net (ratio 200.43); sign-off setup -0.861 ns from a drive-1 gate into the PHY and long nets of drive-1 gates; see runs/r11_route.rst
 r12,eco,5_2_route+eco,2520,-1.447,-323.55,-0.03,0,0,,,,80858,timing ECO (flow/eco.tcl) on the r11 routed database: shift hold repaired (29 buffers); func repair timed its new nets by wire-load models and routed worse than r11 (ECO figures from OpenRCX; no sign-off); see runs/r11_route.rst section 7
+r13,eco,5_2_route+eco,2520,-0.51,-157.45,0.01,0,0,,,,80858,func step of the timing ECO on the r11 routed database with placement estimates for its new nets: worst slack better by 0.35 ns and TNS worse by 22 ns (ECO figures from OpenRCX; no sign-off); see runs/r11_route.rst section 8

@@ -80,7 +80,8 @@ Open (each stands in signoff/pending with its figure):
   (the router had read back wires that the extraction reordered: DRT-1010 on r10, 250,583 violations on r11), its
   run on the r11 database (r12, no sign-off) repaired shift hold (29 buffers) and routed clean, but its func repair
   timed the nets that it created by wire-load models (EST-0027), and routed setup came out at -1.45 ns against
-  r11's -0.86 ns (runs/r11_route.rst, section 7). r12 is not used.
+  r11's -0.86 ns (runs/r11_route.rst, section 7). With placement estimates for its new nets (r13, func step only,
+  no sign-off) routed setup came out at -0.51 ns but TNS at -157 ns against -135 ns (section 8). Neither is used.
 - One antenna net (ratio 200.43 against 200 on Metal2).
 - The 16 lanes are extracted in part: no wire reaches the bond pad's pin on each lane net, which the kit's cells
   join to the pad pin inside the cells; the lane pins then read 200 ns of slew (electrical).
