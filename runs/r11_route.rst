@@ -210,7 +210,7 @@ parasitics for those nets) or repair by sizing alone, and r12 is not used.
 ---------------------------------------------------------------
 
 The func step alone (no shift step) on another copy of the r11 routed
-database (/var/cache/qbox/r13, 6 threads, 85 minutes), with flow/eco.tcl as
+database (/var/cache/qbox/r13, 6 threads, 82 minutes), with flow/eco.tcl as
 committed beside this section. Two tries before it stopped: with a
 global-route estimate the resizer's legalization after insert_buffer ended
 in a floating-point exception (dpl::Opendp::pointOffMacro), and once the
@@ -224,7 +224,7 @@ sign-off was not run on r13.
 =====================  ===================================  ===================================
 Step                   Before                               After
 =====================  ===================================  ===================================
-func (85 minutes)      setup -0.86 ns (TNS -135.22 ns),     setup -0.51 ns (TNS -157.45 ns),
+func (82 minutes)      setup -0.86 ns (TNS -135.22 ns),     setup -0.51 ns (TNS -157.45 ns),
                        hold -0.04 ns; 198 slew and 93       hold +0.01 ns; 42 slew and 55
                        capacitance violations               capacitance violations
 =====================  ===================================  ===================================

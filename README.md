@@ -124,7 +124,8 @@ simulation (`make xcheck`), the flow through placement without the setup repair 
 its checks, `signoff run --early` on the placed database, the floorplan check (`make check-floorplan`) and the scan
 shift simulation. It passed on a clean clone of c5e226d in 27 minutes (function group 6.9, placement 14.7, early
 run 2.8, scan shift 2.0), run with 4 flow threads at low priority beside a flow run on the 15-core machine; with the
-machine to itself and 8 threads it took 28 minutes (7eb1c81). Later commits change only documents, run records and
+machine to itself and 8 threads it took 28 minutes (7eb1c81). Later commits change only the ECO script (flow/eco.tcl, which
+CI does not run), documents, run records, runs/signoff.csv and
 signoff/pending.
 
 Other targets:
