@@ -92,8 +92,10 @@ if { $core_root == "NULL" } {
 # which reaches the PHY's tx_clk_i, and with four cells on r10 they were
 # clocked at 6.6 ns in the shift mode against a mean of 3.9 ns (slow corner),
 # 2.8 ns late, so the chain head behind one of them needed hold delay beyond
-# the func mode's 8 ns bound on scan_in.
-set scan_leg_cells 4
+# the func mode's 8 ns bound on scan_in. With four cells on r11 the receive
+# capture registers stood 1.57 ns after the mean (port skew limit 1.2 ns),
+# so the other legs take three.
+set scan_leg_cells 3
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 set scan_legs 0
 foreach mux $other_muxes {

@@ -120,8 +120,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export QBOX_FUNC_SDC          = $(PROJECT_DIR)/constraints/qbox_func.sdc
 
-export SETUP_SLACK_MARGIN     = 0.0
-export HOLD_SLACK_MARGIN      = 0.05
+# Setup and hold margins over the corner-scaled estimates (flow/parasitics.tcl).
+# With 0.05 ns of hold margin, r11 still missed hold by up to 0.047 ns at
+# the egress SRAM data pins after routing.
+export SETUP_SLACK_MARGIN     = 0.1
+export HOLD_SLACK_MARGIN      = 0.1
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------

@@ -113,48 +113,7 @@ eco_report "before"
 
 lassign [eco_snapshot] cells_before nets_before
 
-# Clock pins whose slew is over the limit sit at the far end of long leaf
-# wires: on r10 the transmit tree's buffer clkbuf_3_3_1 (sg13g2_buf_16)
-# drove 445 fF of wire to six loads 1.4 mm apart, and its farthest register
-# read 388 ps at the slow corner and 344 ps at the typical one (limit 150).
-# The sinks of such a net that are over the limit get a buffer of their own
-# at their centroid, which adds its delay to their clock; the setup and hold
-# repair below see that.
-proc eco_clock_slew { limit } {
-  set block [ord::get_db_block]
-  set by_net [dict create]
-  set sinks [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */A_CLK] [get_pins -quiet -hierarchical */GATE_N]]
-  foreach pin $sinks {
-    if { [get_property $pin slew_max] > $limit } {
-      set net [get_nets -of_objects $pin]
-      dict lappend by_net [get_full_name $net] $pin
-      set net_of([get_full_name $net]) $net
-    }
-  }
-  set count 0
-  dict for {net_name pins} $by_net {
-    set xs 0.0
-    set ys 0.0
-    foreach pin $pins {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if { $inst == "NULL" } {
-        utl::error FLW 92 "eco: no instance for clock pin [get_full_name $pin]"
-      }
-      lassign [$inst getLocation] x y
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set n [llength $pins]
-    set location [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]]
-    puts "eco: clock net $net_name: $n sinks over [expr {$limit * 1000}] ps, buffered at $location"
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_of($net_name) -load_pins $pins \
-      -location $location -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-    incr count
-  }
-  puts "eco: $count clock buffers for clock-pin slew"
-  return $count
-}
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 
 # The clock buffers go in before the estimate: with a global-route one, the
 # resizer's legalization after insert_buffer stopped with a floating-point
@@ -162,7 +121,7 @@ proc eco_clock_slew { limit } {
 if { $mode eq "func" } {
   # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
   # is applied here at the slow one, whose slews are the larger
-  eco_clock_slew 0.15
+  ::clock_slew_buffers 0.15 eco
 }
 estimate_parasitics -placement
 eco_read_spef $mode

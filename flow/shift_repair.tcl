@@ -64,11 +64,17 @@ detailed_placement
 
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/qbox_shift.sdc
+source $::env(PROJECT_DIR)/flow/parasitics.tcl
 estimate_parasitics -placement
 puts "shift_repair: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# The func mode holds scan_en constant, so its repair leaves the scan_en
+# tree alone. On r11 the last delay cell drove 663 fF of tree wiring, and
+# the first tree buffers saw 4.2 ns of slew in this mode.
+repair_design -verbose
 
 # Buffers are not removed here, since those on shift paths also serve the
 # func mode's repair.

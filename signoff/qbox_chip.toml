@@ -7,10 +7,14 @@ include = "signoff/qbox_chip.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A kept copy of a run's results is judged with -D results=FOLDER
+[vars]
+results = "build/flow/results/ihp-sg13g2/qbox_chip/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/qbox_chip/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/qbox_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/qbox_chip/base/6_final_sealed.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final_sealed.gds"
 
 # Pad cells by corner
 [[corner]]
