@@ -101,7 +101,10 @@ reset ends, is skipped whole. The transmit unit sends 7 bytes of 0x55, 0xD5
 and the frame bytes with tx_en high, and keeps a gap of at least 12 bytes
 between frames. A frame ended with tw_err, or one that runs out of data in
 mid-frame, is sent with tx_er on its last byte. In shift mode the transmit
-data, tx_en and tx_er to the PHYs are 0, and the PHY outputs are held.
+data, tx_en and tx_er to the PHYs are 0, and the PHY outputs are held. A scan
+shift leaves arbitrary state in the transmit units, so after test_mode
+returns to 0 they can send fragments until rst_n is asserted, which stops
+them at once. The chip must be reset before it is used again.
 
 3. Registers
 ============

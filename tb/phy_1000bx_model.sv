@@ -238,8 +238,11 @@ module phy_1000bx (
     always @(posedge tx_clk_i) begin : recorder
       int port;
       port = 2*phy_index + lane;
+      if (shift_mode && hold_i !== 1'b1) begin
+        shift_unheld = shift_unheld + 1;
+      end
       if (hold_i === 1'b1) begin
-        if (tx_en[lane] !== 1'b0 || tx_er[lane] !== 1'b0) begin
+        if (tx_en[lane] !== 1'b0 || tx_er[lane] !== 1'b0 || tx_d[lane] !== 8'h00) begin
           tx_while_held = tx_while_held + 1;
         end
       end else if (tx_en[lane] === 1'b1) begin

@@ -176,6 +176,9 @@ module qbox_tb;
     if (tx_while_held != 0) begin
       error($sformatf("%0d transmit bytes while the PHY outputs were held", tx_while_held));
     end
+    if (shift_unheld != 0) begin
+      error($sformatf("%0d transmit clock edges in shift mode without hold_i", shift_unheld));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -276,6 +279,9 @@ module qbox_tb;
     excuse_shapes(1'b1);
     rst_n = 1'b0;
     #(length_ns);
+    if (last_tx_activity > t0) begin
+      error($sformatf("gmii_en high at %0.1f ns while rst_n is low from %0.1f ns", last_tx_activity, t0));
+    end
     rst_n = 1'b1;
     note_reset(4'hF, 1'b1, t0, $realtime);
     counters_since = $realtime;
@@ -991,6 +997,7 @@ module qbox_tb;
 
     // Test mode: everything on scan_clk, PHY transmit inputs idle
     test_mode = 1'b1;
+    shift_mode = 1'b1;
     scan_clock_on = 1'b1;
     play(0, make_frame(1, 100), $realtime + 100.0);
     for (int i = 0; i < 120; i++) begin
@@ -999,14 +1006,28 @@ module qbox_tb;
       scan_in = 4'(random32());
     end
     scan_en = 1'b0;
+
+    // The shift leaves scan data in every register, and the chip is defined
+    // again only after the rst_n that must follow test_mode falling
+    // (Lockyer-QBOX integration notes, section 6). Whatever the transmit
+    // units send before rst_n falls is not checked. They must stop when it
+    // falls (Lockyer-QBOX interface specification, section 5.2), which
+    // chip_reset checks, and a frame that starts after the reset is checked.
+    shift_mode = 1'b0;
+    excuse_shapes(1'b1);
     test_mode = 1'b0;
     #200;
     scan_clock_on = 1'b0;
     rx_queue[0].delete();
-    for (int p = 0; p < 4; p++) begin
-      tx_log[p].delete();
-    end
+    t = $realtime;
     chip_reset(RESET_NS);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = tx_log[p].size() - 1; i >= 0; i--) begin
+        if (tx_log[p][i].t_en < t) begin
+          tx_log[p].delete(i);
+        end
+      end
+    end
     #500;
     rx_played[0].delete();
     excuse_shapes(1'b0);

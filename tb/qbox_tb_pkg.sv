@@ -77,6 +77,10 @@ package qbox_tb_pkg;
   bit        shape_excused [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int        tx_while_held = 0;
 
+  // Shift mode as the bench drives it, and transmit edges in it without hold_i
+  bit        shift_mode    = 1'b0;
+  int        shift_unheld  = 0;
+
   // --------------------------------------------------------------------------
   // Failures
   // --------------------------------------------------------------------------
