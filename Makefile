@@ -7,8 +7,8 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/qbox_chip.toml
 
-.PHONY: all lock bench function ci early signoff signoff-run own-checks xcheck scan-shift check-phy-arcs \
-        check-clock-tree check-analog clean
+.PHONY: all lock bench function ci early signoff signoff-run signoff-pads-open own-checks xcheck scan-shift \
+        check-phy-arcs check-clock-tree check-analog clean
 
 all: place
 
@@ -74,11 +74,25 @@ own-checks:
 signoff-run:
 	signoff run $(CONFIG) --out $(BUILD)/signoff_full
 
+# The final netlist's bench, power and ir of the sign-off, on a copy of the
+# final database whose analog supply pad pins are open (the sign-off's model
+# of sg13g2_IOPadAnalog does not build with them on the rails; see
+# scripts/open_analog_pads.tcl). Everything else is as in the whole run.
+PADS_OPEN := $(abspath $(BUILD))/pads_open
+
+signoff-pads-open:
+	rm -rf $(PADS_OPEN)
+	mkdir -p $(PADS_OPEN)
+	PADS_ODB=$(FINAL_ODB) PADS_OPEN_ODB=$(PADS_OPEN)/6_final.odb openroad -no_init -exit scripts/open_analog_pads.tcl
+	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final_sealed.gds $(PADS_OPEN)/
+	signoff run $(CONFIG) --only gatesim,power,ir -D results=$(PADS_OPEN) --out $(BUILD)/signoff_pads_open
+
 # From a clean checkout to the sealed GDS, then the sign-off command and the
 # project's own checks
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-pads-open || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # lanes.tcl
-# Serial lanes made routed wiring; analog supply pad pins left open
+# Serial lanes made routed wiring
 # ============================================================================
 
 # flow/analog.tcl draws each lane net (PHY lane pin to its analog pad) as
@@ -140,30 +140,6 @@ foreach net [$block getNets] {
     [expr {abs($x_pad - $x_col) / double($dbu)}]]
   incr converted
 }
-# The analog supply pads have no logic port, and the netlist leaves their
-# pad pins open. pdn.tcl joined those pins and their bond pads to the PHY
-# rails for the strap checks; in the final netlist they are left open again,
-# as the netlist has them, since two pads on one supply net made the
-# sign-off's gate-level model loop on itself (r10: gatesim, power and ir did
-# not build). The straps stay joined to the pads by their metal.
-set opened 0
-foreach rail {PHY1_AVDD PHY1_AVSS PHY2_AVDD PHY2_AVSS} {
-  set net [$block findNet $rail]
-  if { $net == "NULL" } {
-    utl::error FLW 64 "Lanes: no net $rail"
-  }
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if { $master in {sg13g2_IOPadAnalog bondpad_70x70} } {
-      $iterm disconnect
-      incr opened
-    }
-  }
-}
-if { $opened != 16 } {
-  utl::error FLW 65 "Lanes: $opened analog supply pad pins left the rails, not 16"
-}
-utl::info FLW 66 "Lanes: the 16 pad and bond-pad pins of the analog supply pads are left open, as in the netlist"
 
 if { $converted != 16 } {
   utl::error FLW 62 "Lanes: $converted lane nets converted, not 16"

@@ -66,10 +66,10 @@ for net in block.getNets():
                 if box.getTechLayer() is not None and box.getTechLayer().getName() == LAYER:
                     add(name, "port " + bterm.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
-# The flow leaves the bond pads' pins on the serial lanes, and the pad and
-# bond-pad pins of the analog supply pads, on no net (flow/lanes.tcl), while
-# their metal still joins the pad cell's pad pin. Such a pin is keyed as
-# open; touching one net is its connection, touching two is a short.
+# A bond-pad or analog pad pin on no net (the final databases of r10 and
+# r11 left the analog supply pads' pins open) still has metal that joins
+# the pad cell's pad pin. Such a pin is keyed as open; touching one net is
+# its connection, touching two is a short.
 OPEN_MASTERS = ("bondpad_70x70", "sg13g2_IOPadAnalog")
 
 for inst in block.getInsts():
