@@ -140,13 +140,14 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # Timing is repaired after the tree against placement parasitics, and the
-# design and timing once more against global-route parasitics (ORFS's
-# incremental repair). r09 and r10 left the global-route round out, and on
-# r10 drive-1 gates on long routed nets missed setup by up to 1.3 ns (a
-# sg13g2_nor3_1 at 187 fF and 3.6 ns of slew), which the placement estimate
-# had put lower. A hook of its own for repair_design alone stopped with
-# EST-0104 (inconsistent parasitics state) after ORFS's antenna rounds.
-export SKIP_INCREMENTAL_REPAIR = 0
+# design and timing once more against global-route parasitics. r09 and r10
+# left the global-route round out, and on r10 drive-1 gates on long routed
+# nets missed setup by up to 1.3 ns (a sg13g2_nor3_1 at 187 fF and 3.6 ns of
+# slew), which the placement estimate had put lower. ORFS's own round
+# (SKIP_INCREMENTAL_REPAIR = 0) ran setup and hold in one call and stalled in
+# its hold step on r14, so the round is the hook's, setup before hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_repair.tcl
 
 # Antenna diodes go in after global routing (up to three rounds) and after
 # detailed routing (up to two, since every round there reroutes the chip).

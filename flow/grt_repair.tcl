@@ -1,0 +1,42 @@
+# ============================================================================
+# grt_repair.tcl
+# Timing repair against global-route parasitics
+# ============================================================================
+
+# ORFS's own repair at global route runs setup and hold in one repair_timing
+# with both margins. On r14 its hold step, 159 endpoints after the setup
+# step had left -0.057 ns against the 0.1 ns setup margin, legalized three
+# times in 40 minutes and then ran on without a line for another 20. The
+# flow therefore skips that repair (SKIP_INCREMENTAL_REPAIR) and repairs
+# here, after the antenna diodes: design, then setup with its margin, then
+# hold on its own.
+proc ::grt_reroute { tag } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$tag.rpt
+  estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+puts "grt_repair: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design -verbose
+::grt_reroute design
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+::grt_reroute setup
+puts "grt_repair: after setup"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10 -verbose -skip_buffer_removal
+::grt_reroute hold
+puts "grt_repair: after hold"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+check_placement -verbose
