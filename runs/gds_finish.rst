@@ -19,14 +19,14 @@ specification, Floorplan and supply) and writes one cell, ``phy_1000bx``, with
 the shapes below. No Activ or GatPoly is drawn, so the decks take the macro as
 a black box whose pins are compared.
 
-=====================  ===================  =======
-Content                Layer/datatype       Shapes
-=====================  ===================  =======
-Outline, 600 x 450 um  189/4                1
-Metal5 signal pins     67/0, 67/2, 67/25    57
-TopMetal1 vdd, vss     126/0, 126/2, 126/25 8
-TopMetal2 avdd, avss   134/0, 134/2, 134/25 4
-=====================  ===================  =======
+=====================  ====================  ======
+Content                Layer/datatype        Shapes
+=====================  ====================  ======
+Outline, 600 x 450 um  189/4                 1
+Metal5 signal pins     67/0, 67/2, 67/25     57
+TopMetal1 vdd, vss     126/0, 126/2, 126/25  8
+TopMetal2 avdd, avss   134/0, 134/2, 134/25  4
+=====================  ====================  ======
 
 The LEF obstructions are not drawn. As metal they would count toward the
 chip's density and join any wire that reaches them, while the router and the
@@ -94,19 +94,19 @@ marker. The run takes 11 minutes on three threads and up to 19 on fewer,
 since each local window rule walks the 800 um windows one by one. The global densities of both runs are compared
 below (the second run's patterns are those of section 2).
 
-==========  =========  =============  ============
-Layer       Limits     Kit patterns   Own patterns
-==========  =========  =============  ============
-Activ       35 to 55   31.17 (fails)  35.35
-GatPoly     15 or more 9.57 (fails)   16.45
-Metal1      35 to 60   34.05 (fails)  38.47
-Metal2      35 to 60   38.20          50.62
-Metal3      35 to 60   44.89          49.68
-Metal4      35 to 60   45.49          50.33
-Metal5      35 to 60   45.74          50.44
-TopMetal1   25 to 70   46.14          46.13
-TopMetal2   25 to 70   39.80          39.79
-==========  =========  =============  ============
+=========  ==========  =============  ============
+Layer      Limits      Kit patterns   Own patterns
+=========  ==========  =============  ============
+Activ      35 to 55    31.17 (fails)  35.35
+GatPoly    15 or more  9.57 (fails)   16.45
+Metal1     35 to 60    34.05 (fails)  38.47
+Metal2     35 to 60    38.20          50.62
+Metal3     35 to 60    44.89          49.68
+Metal4     35 to 60    45.49          50.33
+Metal5     35 to 60    45.74          50.44
+TopMetal1  25 to 70    46.14          46.13
+TopMetal2  25 to 70    39.80          39.79
+=========  ==========  =============  ============
 
 With the own patterns every global rule passes, but 14 local-window markers
 remain, all in the 800 um windows of the band from y 1200 to 2000 um that
@@ -151,3 +151,144 @@ minutes.
   Activ squares and 0.9 um between GatPoly bars.
 - Magic's extraction with fill was not run. Fill keeps at least 0.5 um from
   every wire, so none of it joins a net.
+
+6. Fill on the routed chip
+--------------------------
+
+The kit's density rules found 68 markers on the sealed GDS of the routed
+chip (r11). Metal2 stayed under its 35% global minimum (M2.j), and 67
+windows of 800 um fell under 25%: Activ 5, Metal1 2, Metal2 21, Metal3 20,
+Metal4 14 and Metal5 5. Some lines of that report are given below::
+
+  M2.j     (0,0)-(3240,3240)           34.314%   limit 35.000 (min)
+  M2Fil.h  (400,1200)-(1200,2000)      11.850%   limit 25.000 (min)
+  M2Fil.h  (1200,1200)-(2000,2000)     17.176%   limit 25.000 (min)
+  M3Fil.h  (800,1200)-(1600,2000)      16.712%   limit 25.000 (min)
+  M4Fil.h  (1600,1600)-(2400,2400)     23.510%   limit 25.000 (min)
+  AFil.g2  (400,1200)-(1200,2000)      20.328%   limit 25.000 (min)
+
+The grids placed almost no metal fill in the routed core. A grid site needs
+a clear square that lines up with its grid (5.2 um for the large squares
+and 2 um for the 1 um squares, margins included), and the routing leaves
+few of them. In 100 um bins of the core, Metal2 carried 10 to 20% of wiring
+and 0 to 10% of fill, while the area at 0.42 um from the wiring and at
+least 1 um wide was about 40%.
+
+The 1 um grid was replaced by gap fill. Once the grid squares of a layer
+are placed, its free area is cut by 0.5 um lines on a 5.4 um pitch and
+opened to 1 um. The free area keeps 0.5 um from every shape of the layer
+(wires, pins and the cells' own metal) and from the squares, and stays
+outside the keep-outs, the macros that use the layer and the bond pads. A
+piece closer than 0.5 um to another, or under 1 um wide corner to corner,
+is dropped. Every piece is therefore 1 to 4.9 um wide (MFil.a1, MFil.a2,
+MFil.b, MFil.c). Within 400 um of each PHY keep-out, Metal1 to Metal4 get
+no grid squares and gap fill covers the open area as well, at up to 82%.
+Elsewhere the squares stay, so that Metal4 and Metal5 keep clear of the 60%
+global maximum. Activ gets the same gap fill outside every cell outline,
+2 um from macros and at the AFil distances from the cells' front-end
+layers, because fill on a device layer may not lie over a cell.
+
+The first Activ gap fill kept only 0.5 um from macro outlines. A KLayout
+check of the window (400,1200)-(1200,2000) then found 3970 places under the
+1.1 um of AFil.c and 1048 under the 1.0 um of AFil.d. With 2 um from
+macros, as for the grid squares, a check of every Activ and GatPoly fill
+shape of the chip found none under AFil.c, AFil.c1, AFil.d, GFil.d or
+GFil.e, and none under the widths and spaces of AFil.a, AFil.a1 and
+AFil.b. The same check of the metal fill in three windows ((400,1200),
+(1200,1200) and (2000,400)) found no piece under 0.42 um from the layer's
+shapes or from another piece, under 1 um wide or over 5 um.
+
+The script takes 258 s on four threads and 764 s on one (62 s before). The
+fill it places on the r11 GDS is listed below.
+
+==========  ==========  =========  ===========  ============
+Layer       Grid (mm2)  Gap (mm2)  Total (mm2)  Before (mm2)
+==========  ==========  =========  ===========  ============
+Metal1      0.843       1.386      2.230        1.374
+Metal2      1.538       1.781      3.319        2.201
+Metal3      0.736       1.515      2.251        1.165
+Metal4      0.918       1.787      2.706        1.478
+Metal5      1.855       1.606      3.461        2.152
+Activ       0.802       0.141      0.943        0.802
+==========  ==========  =========  ===========  ============
+
+The sign-off's drc was run on the result (``signoff run signoff/qbox_chip.toml
+--only drc`` on a folder that holds the r11 database and the new sealed
+GDS). It took 45 minutes. The main deck found no marker of its own beyond
+the 1120 Pad.fR markers where a bond pad meets its I/O cell, the same as on
+r11, and the density deck found 9 markers against 68. The global densities
+from both runs are compared below.
+
+=========  ==========  =============  ========
+Layer      Limits      r11            New fill
+=========  ==========  =============  ========
+Activ      35 to 55    37.15          38.50
+GatPoly    15 or more  19.62          19.62
+Metal1     35 to 60    38.95          47.10
+Metal2     35 to 60    34.31 (fails)  44.96
+Metal3     35 to 60    39.21          49.56
+Metal4     35 to 60    41.75          53.45
+Metal5     35 to 60    44.49          56.96
+TopMetal1  25 to 70    46.14          46.14
+TopMetal2  25 to 70    40.04          40.04
+=========  ==========  =============  ========
+
+The window markers of both runs are counted below.
+
+========  ===  ========
+Rule      r11  New fill
+========  ===  ========
+AFil.g2   5    5
+M1Fil.h   2    0
+M2.j      1    0
+M2Fil.h   21   2
+M3Fil.h   20   2
+M4Fil.h   14   0
+M5Fil.h   5    0
+========  ===  ========
+
+7. Windows that still miss
+--------------------------
+
+Every remaining marker is a window that holds a PHY keep-out, which takes
+46 to 50% of it. The deck's figures are listed below with two bounds from
+a KLayout measurement of the same layout. The ideal bound adds the wiring
+to all area that lies 0.42 um from the layer's shapes, outside the
+keep-outs, macros and bond pads, and at least 1 um wide, with no limit on
+the size of a piece. The bound at the kit's limits cuts that area into
+pieces of at most 5 um by 0.42 um lines, which is the densest fill that
+MFil.a2 and MFil.b allow on a fixed cut grid. For Activ the free area
+also lies outside every cell outline, 1.1 um from GatPoly and contacts and
+1.0 um from NWell.
+
+=========================  =====  ========  =====  =============
+Window (um)                Layer  Deck (%)  Ideal  At kit limits
+=========================  =====  ========  =====  =============
+(400,1200)-(1200,2000)     M2     21.67     27.34  23.25
+(400,1200)-(1200,2000)     M3     21.68     27.49  23.53
+(2000,1200)-(2800,2000)    M2     22.42     28.74  24.23
+(2000,1200)-(2800,2000)    M3     22.07     28.54  24.46
+(0,1200)-(800,2000)        Activ  23.15     31.72  not measured
+(400,1200)-(1200,2000)     Activ  21.47     25.52  not measured
+(2000,1200)-(2800,2000)    Activ  22.63     26.47  not measured
+(2400,1200)-(3200,2000)    Activ  23.54     27.68  not measured
+(2440,1200)-(3240,2000)    Activ  23.31     31.74  not measured
+=========================  =====  ========  =====  =============
+
+On a fixed cut grid at the kit's own limits, Metal2 and Metal3 stay under
+25% in these windows with fill outside the keep-out. The Activ windows are
+not shown to be out of reach. The ideal bound blocks macro outlines with no
+margin and has no maximum piece size, while the fill keeps 2 um from every
+macro outline, and no smaller margin was tried. These markers stand until the PHY's own layout,
+with its fill, replaces the abstract. For the worst windows to pass, it must
+carry about 9% of Activ, Metal2 and Metal3 inside its outline, which is the
+shortfall of the window at (400,1200) over the 252,000 um2 of the outline
+that the window holds.
+
+8. Not checked
+--------------
+
+- The extra rules were not run. The own checks of section 6 cover the
+  widths and spaces of the fill.
+- lvs, the parasitic extraction and timing were not run with the new fill,
+  which adds coupling to the wiring that the r11 SPEF does not hold.

@@ -28,10 +28,11 @@ KIT_KLAYOUT = KIT / "libs.tech" / "klayout"
 # ----------------------------------------------------------------------------
 
 ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, THICK_OXIDE = 1, 5, 6, 7, 14, 31, 44
+TRANS, SALBLOCK, NBULAY, PWELL = 26, 28, 32, 46
 EDGE_SEAL, DFPAD = 39, 41
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
-DRAWING, PIN, FILLER = 0, 2, 22
+DRAWING, PIN, BLOCK, FILLER, NOFILL = 0, 2, 21, 22, 23
 
 # Shapes in um: a fill site of the given footprint repeats at the given
 # step; (x0, y0, x1, y1) of each shape is relative to the site's corner.
@@ -49,14 +50,27 @@ LARGE = {
     "TopMetal1": Pattern((5.0, 10.0), (8.05, 13.05), [(0, 0, 5.0, 10.0)], 3.05),
     "TopMetal2": Pattern((5.0, 10.0), (8.05, 13.05), [(0, 0, 5.0, 10.0)], 3.05),
 }
-SMALL = {
-    "Metal1": Pattern((1.0, 1.0), (1.8, 1.8), [(0, 0, 1.0, 1.0)], 0.5),
-    "Metal2": Pattern((1.0, 1.0), (1.8, 1.8), [(0, 0, 1.0, 1.0)], 0.5),
-    "Metal3": Pattern((1.0, 1.0), (2.0, 2.0), [(0, 0, 1.0, 1.0)], 0.5),
-    "Metal4": Pattern((1.0, 1.0), (2.0, 2.0), [(0, 0, 1.0, 1.0)], 0.5),
-    "Metal5": Pattern((1.0, 1.0), (2.0, 2.0), [(0, 0, 1.0, 1.0)], 0.5),
-}
-SMALL_SPACE = {"Metal1": 0.8, "Metal2": 0.8, "Metal3": 1.0, "Metal4": 1.0, "Metal5": 1.0}
+# In the band of the PHYs the grid is left out and gap fill covers the
+# open area too, at up to 82%. The windows that hold a PHY keep-out have
+# half their area empty, so the rest must carry about 50%. Elsewhere the
+# grids keep Metal4 and Metal5 clear of the 60% of Mn.k. The band reaches
+# BAND_REACH beyond each keep-out.
+BAND_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
+BAND_REACH = 400.0
+
+# Gap fill: what the grids leave free, cut on a 5.4 um pitch by 0.5 um
+# lines and opened to 1 um, so every piece lies between the 1 um minimum
+# width (MFil.a1, AFil.a1) and the 5 um maximum (MFil.a2, AFil.a). A
+# piece closer than GAP_SPACE to another, or narrower than GAP_WIDTH
+# corner to corner, is dropped. Without it the routed core kept below
+# 25% on Metal2 to Metal5, because a grid site needs a clear square that
+# lines up with its grid, and routing leaves few of those.
+GAP_PITCH = 5.4
+GAP_CUT = 0.5
+GAP_WIDTH = 1.0
+GAP_SPACE = 0.5
+GAP_MARGIN_METAL = 0.5
+GAP_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 # One Activ square under a GatPoly bar that reaches 0.3 um beyond it on
 # both sides (GFil.j asks 0.18) and leaves 0.3 um of Activ above and below.
@@ -67,6 +81,24 @@ SMALL_SPACE = {"Metal1": 0.8, "Metal2": 0.8, "Metal3": 1.0, "Metal4": 1.0, "Meta
 # whose NWell reaches up to 0.62 um beyond its outline.
 FRONT = Pattern((4.2, 3.6), (5.1, 4.2), [(0.3, 0.0, 3.9, 3.6), (0.0, 0.3, 4.2, 3.3)], 2.0)
 FRONT_LAYERS = (ACTIV, GATPOLY)
+
+# Activ gap fill keeps these distances from the layers of the cells and
+# macros (AFil.c1, AFil.c, AFil.d, AFil.i and AFil.j ask 0.42, 1.1, 1.0,
+# 1.5 and 0.25 um).
+GAP_MARGIN_FRONT = {
+    (ACTIV, DRAWING):       0.5,
+    (ACTIV, NOFILL):        0.5,
+    (GATPOLY, DRAWING):     1.2,
+    (CONT, DRAWING):        1.2,
+    (NWELL, DRAWING):       1.1,
+    (NBULAY, DRAWING):      1.1,
+    (NSD, BLOCK):           1.1,
+    (SALBLOCK, DRAWING):    1.1,
+    (PWELL, BLOCK):         1.6,
+    (TRANS, DRAWING):       1.1,
+    (THICK_OXIDE, DRAWING): 1.1,
+    (PSD, DRAWING):         0.5,
+}
 
 # Distance from the inner edge of the seal ring (Seal.b asks 4.9 um of Activ)
 SEAL_MARGIN = 6.0
@@ -188,6 +220,17 @@ class Blockers:
                     found.append((box.left, box.bottom, box.right, box.top))
         return numpy.array(found, dtype=numpy.int64).reshape(-1, 4)
 
+    def cell_boxes(self, number, datatype):
+        """One box around the shapes of each cell below the top on a layer,
+        at each of its places; macros excluded."""
+        layer = self.layout.find_layer(number, datatype)
+        found = [numpy.zeros((0, 4), dtype=numpy.int64)]
+        for index, places in self.small.items():
+            box = self.layout.cell(index).bbox(layer)
+            if not box.empty():
+                found.append(place_boxes(numpy.array([[box.left, box.bottom, box.right, box.top]]), places))
+        return numpy.concatenate(found)
+
     def cell_outlines(self, numbers):
         """Outlines of every cell that draws on any layer of numbers."""
         layers = [index for index in self.layout.layer_indexes() if self.layout.get_info(index).layer in numbers]
@@ -283,11 +326,63 @@ class Grid:
         return numpy.stack([corners[:, 0] + x0, corners[:, 1] + y0, corners[:, 0] + x1, corners[:, 1] + y1], axis=1)
 
 
-def insert(shapes, boxes):
+class PieceReceiver(db.TileOutputReceiver):
+    def __init__(self):
+        self.region = db.Region()
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.region.insert(obj)
+
+
+def gap_fill(area, blocked, obstacles, filled, dbu, threads):
+    """Fill pieces in the area less the blocked region, less each obstacle
+    (a region or a shape iterator) widened by its margin, and less the
+    filled region widened by GAP_SPACE. Tiles span whole cut cells, so no
+    piece crosses a tile's edge."""
+    pitch, cut, half = (round(value / dbu) for value in (GAP_PITCH, GAP_CUT, GAP_WIDTH / 2))
+    space = round(GAP_SPACE / dbu)
+    x0, y0 = area.left - cut // 2, area.bottom - cut // 2
+    lines = db.Region()
+    for x in range(x0, area.right + pitch, pitch):
+        lines.insert(db.Box(x, area.bottom, x + cut, area.top))
+    for y in range(y0, area.top + pitch, pitch):
+        lines.insert(db.Box(area.left, y, area.right, y + cut))
+    allowed = db.Region(area) - blocked - lines
+
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.frame = area.to_dtype(dbu)
+    processor.tile_origin(area.left * dbu, area.bottom * dbu)
+    processor.tile_size(20 * GAP_PITCH, 20 * GAP_PITCH)
+    border = 2 * max(margin for _, margin in obstacles)
+    processor.tile_border(border, border)
+    processor.input("allowed", allowed)
+    processor.input("filled", filled)
+    terms = [f"filled.sized({space})"]
+    for number, (shapes, margin) in enumerate(obstacles):
+        processor.input(f"obstacle{number}", shapes)
+        terms.append(f"obstacle{number}.sized({round(margin / dbu)})")
+    receiver = PieceReceiver()
+    processor.output("pieces", receiver)
+    processor.queue(
+        f"var free = (allowed & _tile.bbox) - ({' + '.join(terms)});"
+        f"var pieces = free.sized(-{half}).sized({half});"
+        f"var close = pieces.space_check({space}).polygons(1) + pieces.width_check({2 * half}).polygons(1);"
+        f"_output(pieces, pieces.not_interacting(close))")
+    processor.execute("gap fill")
+    return receiver.region
+
+
+def region_boxes(boxes):
     region = db.Region()
     for box in boxes.tolist():
         region.insert(db.Box(*box))
-    shapes.insert(region)
+    return region
+
+
+def insert(shapes, boxes):
+    shapes.insert(region_boxes(boxes))
 
 
 def area_um2(boxes, dbu):
@@ -383,6 +478,9 @@ def main():
         f"{len(pads)} bond pads, PHY keep-outs {[str(db.Box(*box).to_dtype(dbu)) for box in keep_out.tolist()]}, "
         f"{time.time() - mark:.1f} s")
 
+    # Band of the PHYs
+    band_boxes = enlarge(keep_out, round(BAND_REACH / dbu))
+
     # Metal fill
     for metal, pattern in LARGE.items():
         mark = time.time()
@@ -393,17 +491,21 @@ def main():
         grid = Grid(area, pattern, dbu)
         for boxes in blocking:
             grid.block(boxes)
+        if metal in BAND_LAYERS:
+            grid.block(band_boxes)
         large = grid.shapes(0)
-        placed = [large]
-        if metal in SMALL:
-            small_grid = Grid(area, SMALL[metal], dbu)
-            for boxes in blocking:
-                small_grid.block(enlarge(boxes, round((SMALL[metal].margin - pattern.margin) / dbu)))
-            small_grid.block(enlarge(large, round(SMALL_SPACE[metal] / dbu)))
-            placed.append(small_grid.shapes(0))
-        boxes = numpy.concatenate(placed)
-        insert(top.shapes(layout.layer(number, FILLER)), boxes)
-        log(f"fill       {metal:<9} {len(boxes):>8} shapes {area_um2(boxes, dbu):>12.0f} um2 {time.time() - mark:6.1f} s")
+        log(f"fill       {metal:<9} {len(large):>8} shapes {area_um2(large, dbu):>12.0f} um2 {time.time() - mark:6.1f} s")
+
+        if metal in GAP_LAYERS:
+            mark = time.time()
+            # Gap fill reads the layer's own shapes, not their boxes
+            blocked = region_boxes(numpy.concatenate(blocking[1:]))
+            obstacles = [(top.begin_shapes_rec(index), GAP_MARGIN_METAL) for index in
+                         (layout.find_layer(number, datatype) for datatype in (DRAWING, PIN, FILLER, NOFILL)) if index is not None]
+            pieces = gap_fill(area, blocked, obstacles, region_boxes(large), dbu, args.threads)
+            top.shapes(layout.layer(number, FILLER)).insert(pieces)
+            log(f"gap fill   {metal:<9} {pieces.count():>8} shapes {pieces.area() * dbu * dbu:>12.0f} um2 {time.time() - mark:6.1f} s")
+        insert(top.shapes(layout.layer(number, FILLER)), large)
 
     # Activ and GatPoly fill, outside every cell
     mark = time.time()
@@ -418,6 +520,23 @@ def main():
         insert(top.shapes(layout.layer(layer, FILLER)), boxes)
         name = {ACTIV: "Activ", GATPOLY: "GatPoly"}[layer]
         log(f"fill       {name:<9} {len(boxes):>8} shapes {area_um2(boxes, dbu):>12.0f} um2 {time.time() - mark:6.1f} s")
+
+    # Activ gap fill, outside every cell
+    mark = time.time()
+    front_numbers = {ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, THICK_OXIDE}
+    blocked = region_boxes(numpy.concatenate([enlarge(blockers.cell_outlines(front_numbers), round(GAP_SPACE / dbu)),
+                                              enlarge(blockers.macro_boxes(front_numbers), round(FRONT.margin / dbu)),
+                                              keep_out, enlarge(pads, round(PAD_MARGIN_FRONT / dbu)), corners]))
+    footprints = grid.sites()
+    footprints = numpy.concatenate([footprints, footprints + numpy.array(grid.footprint)], axis=1)
+    obstacles = []
+    for (number, datatype), margin in GAP_MARGIN_FRONT.items():
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            obstacles.append((region_boxes(blockers.cell_boxes(number, datatype)) + db.Region(top.shapes(index)), margin))
+    pieces = gap_fill(area, blocked, obstacles, region_boxes(footprints), dbu, args.threads)
+    top.shapes(layout.layer(ACTIV, FILLER)).insert(pieces)
+    log(f"gap fill   {'Activ':<9} {pieces.count():>8} shapes {pieces.area() * dbu * dbu:>12.0f} um2 {time.time() - mark:6.1f} s")
 
     # Output
     mark = time.time()
