@@ -149,10 +149,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_repair.tcl
 
-# Antenna diodes go in after global routing (up to three rounds) and after
-# detailed routing (up to two, since every round there reroutes the chip).
+# Antenna diodes go in after global routing (up to three rounds, in
+# flow/grt_repair.tcl after its timing repair) and after detailed routing
+# (up to two, since every round there reroutes the chip).
 # One round each left 5 nets over the ratio on r09, these rounds 1 on r10.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export QBOX_ANTENNA_ITER_GRT        = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # The serial lanes, drawn at the floorplan as special wires, become their

@@ -8,8 +8,10 @@
 # step had left -0.057 ns against the 0.1 ns setup margin, legalized three
 # times in 40 minutes and then ran on without a line for another 20. The
 # flow therefore skips that repair (SKIP_INCREMENTAL_REPAIR) and repairs
-# here, after the antenna diodes: design, then setup with its margin, then
-# hold on its own.
+# here: design, then setup with its margin, then hold on its own. The
+# antenna rounds follow, since repair_design stopped with EST-0104
+# (inconsistent parasitics state) after ORFS's own rounds, so those are off
+# (MAX_REPAIR_ANTENNAS_ITER_GRT empty).
 proc ::grt_reroute { tag } {
   global_route -start_incremental
   detailed_placement
@@ -40,3 +42,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 check_placement -verbose
+
+repair_antennas -iterations $::env(QBOX_ANTENNA_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+puts "grt_repair: after antennas"
+report_worst_slack -max
+report_worst_slack -min
