@@ -5,8 +5,8 @@
 
 # ORFS's own repair at global route runs setup and hold in one repair_timing
 # with both margins. On r14 its hold step, 159 endpoints after the setup
-# step had left -0.057 ns against the 0.1 ns setup margin, legalized three
-# times in 40 minutes and then ran on without a line for another 20. The
+# step had left -0.057 ns against the 0.1 ns setup margin, added ten
+# buffers in an hour. The
 # flow therefore skips that repair (SKIP_INCREMENTAL_REPAIR) and repairs
 # here: design, then setup with its margin, then hold on its own. The
 # antenna rounds follow, since repair_design stopped with EST-0104
@@ -35,8 +35,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10 -verbose -skip_buffer_removal
-::grt_reroute hold
+# Hold against placement parasitics, inside one incremental routing step.
+# With global-route parasitics the router rerouted the congested nets
+# around every hold buffer (GlobalRouter::updateDirtyRoutes under
+# RepairHold::makeHoldDelay), a few minutes a buffer on r14.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_hold.rpt
+estimate_parasitics -global_routing
 puts "grt_repair: after hold"
 report_worst_slack -max
 report_worst_slack -min
