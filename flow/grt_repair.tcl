@@ -4,11 +4,11 @@
 # ============================================================================
 
 # ORFS's own repair at global route runs setup and hold in one repair_timing
-# with both margins. On r14 its hold step, 159 endpoints after the setup
-# step had left -0.057 ns against the 0.1 ns setup margin, added ten
-# buffers in an hour. The
-# flow therefore skips that repair (SKIP_INCREMENTAL_REPAIR) and repairs
-# here: design, then setup with its margin, then hold on its own. The
+# with both margins. On r14 its hold step (159 endpoints, after the setup
+# step had left -0.057 ns against the 0.1 ns setup margin) added ten
+# buffers in an hour. The flow therefore skips that repair
+# (SKIP_INCREMENTAL_REPAIR) and repairs here: design, then setup with its
+# margin, then hold on its own. The
 # antenna rounds follow, since repair_design stopped with EST-0104
 # (inconsistent parasitics state) after ORFS's own rounds, so those are off
 # (MAX_REPAIR_ANTENNAS_ITER_GRT empty).
