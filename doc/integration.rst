@@ -89,10 +89,11 @@ Metal4, open on the pad side so that the lanes and the reference clock reach
 the macro from their pads. Its pins are therefore reached on Metal5 only.
 
 Fill stays out of each PHY and its keep-out. With the abstract GDS, which
-draws nothing inside the outline, 14 density windows of 800 um around the PHYs
-fall below the kit's local minimums (run record gds_finish). The analog team's
-GDS must therefore carry its own fill inside the macro, at least 20% Activ,
-13% Metal1 and 6% on Metal2 to Metal5, for those windows to pass.
+draws nothing inside the outline, 9 density windows of 800 um around the PHYs
+fall below the kit's local minimums for Activ, Metal2 and Metal3 on the r11
+layout with the project's gap fill (run record gds_finish). The analog team's
+GDS must therefore carry its own fill inside the macro, about 9% of Activ,
+Metal2 and Metal3 at least, for those windows to pass.
 
 5. Board loads and pads
 =======================
