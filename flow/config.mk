@@ -38,11 +38,12 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT_SRAM)/lef/$(m).lef) \
                          $(PLATFORM_DIR)/lef/sg13g2_io.lef \
                          $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                          $(PROJECT_DIR)/views/phy_1000bx.lef
-# The PHY's GDS is an abstract made from its LEF (scripts/gen_phy_gds.py)
+# The PHY's GDS is an abstract made from its LEF (scripts/gen_phy_gds.py),
+# written beside the flow's work folder (flow/flow.mk)
 export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(KIT_SRAM)/gds/$(m).gds) \
                          $(PLATFORM_DIR)/gds/sg13g2_io.gds \
                          $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
-                         $(PROJECT_DIR)/build/gds/phy_1000bx.gds
+                         $(abspath $(WORK_HOME)/../gds/phy_1000bx.gds)
 
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(KIT_SRAM)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(KIT_IO)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
