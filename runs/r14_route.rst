@@ -92,4 +92,56 @@ After the antenna rounds    -0.17       not read    -0.31
 4. Detailed routing and sign-off
 --------------------------------
 
-R14_DRT
+Detailed routing ran on 14 threads (the run was restarted for that after
+global routing) and took 54 minutes, with two antenna rounds::
+
+  [INFO DRT-0199]   Number of violations = 28691.    (first pass, iteration 0)
+  [INFO DRT-0199]   Number of violations = 0.        (first pass, end)
+  [INFO GRT-0015] Inserted 44 diodes.
+  [INFO DRT-0199]   Number of violations = 0.        (after the first diodes)
+  [INFO ANT-0002] Found 1 net violations.
+  [INFO GRT-0015] Inserted 1 diodes.
+  [INFO DRT-0199]   Number of violations = 0.        (after the second)
+  [INFO ANT-0002] Found 1 net violations.
+
+The final stage joined the analog supply pads' pins to their rails (flow/
+lanes.tcl of 1b3bb5a, copied into the run's worktree before that stage), and
+the GDS was finished with the gap fill of 4956a97 (258 s). It first stopped
+at the finish stage, whose PHY abstract GDS was looked up under the
+checkout's build/ folder (fixed in 9003bb2).
+
+The sign-off's timing groups on the final database
+(`signoff run ... --only corners,parasitics,slack,clocks,electrical,antenna
+-D results=...`, build/signoff_r14b_timing) read setup as met everywhere.
+The figures below are the sign-off's, against r11's.
+
+==========================================  ==============  ==============
+Figure                                      r11             r14b
+==========================================  ==============  ==============
+Setup, func, slow corner                    -0.861 ns       +0.068 ns
+Setup, func, typical and fast               met             +2.130, +2.869
+Setup, shift, slow corner                   met             +1.184 ns
+Setup endpoints missing                     644             0
+Hold, func (slow, typical, fast)            -0.043, -0.028, -0.152, -0.127,
+                                            -0.028 ns       -0.099 ns
+Hold, shift (slow, typical, fast)           -0.043, -0.028, -0.152, -0.127,
+                                            -0.047 ns       -0.099 ns
+Clock-pin slew, typical                     315 ps (9)      192.5 ps (3)
+Shift-mode port skew                        1.574 ns        1.090 ns
+Pins over Liberty capacitance               83              1
+Pins over Liberty slew (lane pins aside)    188             0
+Antenna nets                                1 (200.43)      1 (227.60)
+==========================================  ==============  ==============
+
+The worst setup path is now u_core/g_port[0].u_egress/port_source[0] to
+mem_wdata[19], and the transmit paths into the PHYs have 2.1 ns or more at
+the typical corner. The hold misses sit at the egress SRAM data pins
+(u_core/g_port[1].u_egress/mem_wdata[0] to u_ram/A_DIN[0], -0.152 ns at the
+slow corner, where the SRAM asks 0.86 ns of hold and its register is
+clocked 0.27 ns before it by another copy of the egress clock gate). That
+pin had no hold buffer after the tree repair either: the estimates before
+routing saw no miss there. A hold step of the timing ECO on the routed
+database is the fix that follows. The one capacitance miss is
+u_phy1/rx0_d_o[3], a PHY output at 216.6 fF against its Liberty's 200 fF.
+
+R14_WHOLE

@@ -7,44 +7,42 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r11](runs/qbox_chip_route.png)
+![Sealed GDS of qbox_chip, run r14b](runs/qbox_chip_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the latest
-measured figure, the run that made it and the commit of its inputs. Run r11 is the third full pass: from the r10
-placement (the RTL of 0d5daed, the frozen RTL with the analog supply pads' logic ports removed) through the flow of
-fa9912e with the lane hook of 286a889 to the sealed, filled GDS, then the whole sign-off with the configuration of
-014cf41 (build/signoff_r11 and, with --record, build/signoff_r11b; every check ran to its end, drc included) and the project's own checks
-(runs/r11_route.rst, with an excerpt of the sign-off log in runs/r11_signoff_excerpt.txt). The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
+measured figure, the run that made it and the commit of its inputs. Run r14b is the fourth full pass: from the r10
+placement (the RTL of 0d5daed, the frozen RTL with the analog supply pads' logic ports removed) through the clock
+tree and repairs of 6c569f1 (r14) and the global-route repair hook of 55a6d3d, with the final-stage hook of 1b3bb5a
+and the GDS fill of 4956a97, to the sealed, filled GDS; then the whole sign-off with `--record`
+(build/signoff_r14b), the sign-off's gatesim, power and ir on the copy with the analog supply pad pins open
+(`make signoff-pads-open`) and the project's own checks (runs/r14_route.rst). Figures not measured again on r14b
+name r11, the previous full pass (runs/r11_route.rst). The chip is one flat level, so its flat timing is the
+sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | -0.861 ns (644 endpoints, TNS -135 ns); not met | r11, fa9912e |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.068 ns, met (func; shift +1.184 ns) | r14b, 55a6d3d |
 | Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns) | r10 placement, 0d5daed |
-| Hold, slow, typical and fast corners, func | >= 0 | -0.043, -0.028 and -0.028 ns (2, 4 and 11 endpoints); not met | r11, fa9912e |
-| Hold, shift mode | >= 0 | -0.043, -0.028 and -0.047 ns (3, 5 and 16 endpoints); not met; recovery met | r11, fa9912e |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r11, fa9912e |
-| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r11 sign-off bench |
-| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r11 sign-off bench |
-| Starting utilization | 53% | 53.0% after placement; 56.2% final | r08, r11 |
-| Static IR drop, core rails | <= 3% | 0.78% on VDD and on VSS (sign-off ir, whose log reads 172 mW on VDD; the power figure is 368.8 mW) | r11, fa9912e |
-| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r11, fa9912e |
+| Hold, slow, typical and fast corners, func | >= 0 | -0.152, -0.127 and -0.099 ns (2, 6 and 14 endpoints); not met | r14b, 55a6d3d |
+| Hold, shift mode | >= 0 | -0.152, -0.127 and -0.099 ns (9, 10 and 27 endpoints); not met; recovery met | r14b, 55a6d3d |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r14b, 6c569f1 |
+| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r14b sign-off bench |
+| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r14b sign-off bench |
+| Starting utilization | 53% | 53.0% after placement; 56.9% final | r08, r14b |
+| Static IR drop, core rails | <= 3% | 0.79% on VDD, 0.74% on VSS, at 369.9 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | r14b, 1b3bb5a |
+| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r14b, 6c569f1 |
 | Planned size | about 31,000 cells | 80,858 logic cells without ABC buffers, 16,157 flops, DESC_DEPTH 4 | r08, ccf5119 |
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of r11 was run twice on the same GDS and database, with the
-same figures. The second run, with `--record` (build/signoff_r11b, 64 minutes), ended with **SIGNOFF OPEN**: 20
-checks passed and every miss stands in signoff/pending with its r11 figure; it wrote runs/signoff.csv, the figures
-that later runs' record check holds them to (generated by `signoff run --record`, committed as written). The first
-run (build/signoff_r11) had failed power and ir on pending rows written for r10 (both pass now; the rows are removed)
-and record for want of that file. Passed: lock, design, size, placement, bench, structure, coverage, grid,
-crossings, macros, corners, exceptions, sdc, constrained, mutants, equiv, power, ir, rtl and goals. Open: slack,
-antenna, parasitics, electrical, clocks, gatesim, routing, lvs and drc (see below). The RTL was
-frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads' logic ports, as the r09 sign-off
-called for. The die outline that the frozen synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX
-specification, section 11.1).
+The design is **not signed off**. The whole sign-off of r14b, with `--record` (build/signoff_r14b), ended with
+VERDICT_LINE. Setup is met in both modes at every corner, where r11 missed it by 0.861 ns. The run wrote
+runs/signoff.csv, the figures that later runs' record check holds them to (generated by `signoff run --record`,
+committed as written). PASSED_LIST OPEN_LIST The RTL was frozen at ccf5119; the one change since (0d5daed)
+removes the analog supply pads' logic ports, as the r09 sign-off called for. The die outline that the frozen
+synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
@@ -53,75 +51,59 @@ Closed:
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
 - Placement within 1% of the period with scan, clock gates and OCV in (r08 to r10).
+- Setup after routing in both modes at every corner (r14b: +0.068 ns at the slow corner, func). The repairs after
+  the tree and at global route time the slow corner with 1.20 times the platform's wire capacitance and the fast
+  corner with 0.88 times (flow/parasitics.tcl): on r11's routed chip the placement estimate had read -0.03 ns where
+  the sign-off read -0.861 ns. Each PHY's tx_clk_i hangs on a leaf of its launching registers' tree (on r11 it was
+  clocked 1.6 ns before them), and the repair at global route is the project's own hook (flow/grt_repair.tcl),
+  setup before hold.
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
-  below the taps; insertion 1.971 ns against 3.0 ns (runs/r07_clock_tree.rst, runs/r11_route.rst).
+  below the taps; insertion 1.971 ns against 3.0 ns; shift-mode port skew 1.09 ns against 1.2 ns with three delay
+  cells on the receive and SPI scan legs (runs/r07_clock_tree.rst, runs/r14_route.rst).
 - Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn from the PHY pins
   to their pads and routed, fill cells without decaps, the kit's seal ring, metal and front-end fill outside the
-  PHY keep-outs, and the sealed GDS. The kit's main DRC deck (front end, back end, wells) found nothing on r11.
+  PHY keep-outs (gap fill between routed wires, runs/gds_finish.rst), and the sealed GDS. DRC_LINE
+- The final netlist keeps the analog supply pads' pad and bond-pad pins on the PHY rails, as the straps draw them.
+  LVS_LINE
 - Every clock-domain crossing of both modes listed under [[crossing]] (crossings passes); the final netlist is
   equal to the synthesized one (equiv) and to the RTL (rtl).
-- Core IR drop 0.78% and power from the final netlist's workload (sign-off power and ir items, r11).
+- The final netlist's bench (24 items), power (369.9 mW) and core IR drop (0.79%), by the sign-off on a copy of the
+  final database with the analog supply pad pins open (`make signoff-pads-open`, r14b); see the 'tool:' rows below.
 - PHY analog straps on TopMetal2 from their own pads, with the project's drop, current-density and TopMetal2
   spacing checks (runs/analog_supply.rst).
-- The project's own checks, all passing on r11: clock tree, analog drop and density, TopMetal2 spacing and shorts,
+- The project's own checks, all passing on r14b: clock tree, analog drop and density, TopMetal2 spacing and shorts,
   scan shift through all four chains (28 lockup latches) and the four-state reset simulation. `make own-checks`
   runs them.
 - A hand-off set (`make handoff`): sealed GDS, final netlist, DEF and SPEF, both modes' constraints and the PHY
   views, with a SHA-256 manifest.
 
-Changed since the r11 sign-off, each tried on r11's own layout (the figures name the run folder):
-
-- The bench no longer judges what the transmit units send between the end of a test-mode scan shift and the rst_n
-  that must follow it (doc/interface.rst, section 2.3), and checks instead that gmii_en drops when rst_n falls, that
-  hold_i is high on every transmit edge in shift mode and that the held transmit data are 0. The sign-off's gatesim
-  on r11 then passed all 24 items (build/signoff_gatesim_r11), test=spi from all four starts among them; the RTL
-  bench passes 18 of 18 and CI's mutant bars still hold (27 of 30, 17 of 20).
-- The metal and Activ fill of scripts/finish_gds.py now fills the gaps between routed wires. On r11's GDS the
-  sign-off's drc found 9 density items in place of 68 (build/signoff_filltest, runs/gds_finish.rst), all in windows
-  that hold a PHY keep-out, and the main deck still nothing.
-- The final netlist keeps the analog supply pads' pad and bond-pad pins on the PHY rails, as the straps draw them.
-  On a copy of r11 so joined, routing and lvs found no short and no open. The sign-off's gate-level model of
-  sg13g2_IOPadAnalog, built from the kit's Liberty function of its pad pin, then reads 'assign n = n' on each rail
-  and does not build, so gatesim (final netlist), power and ir stand in 'tool:' rows, and `make signoff-pads-open`
-  runs those three checks of the sign-off on a copy of the final database with the 16 pins open.
-- The flow's repairs after the clock tree and at global route time the slow corner with 1.20 times the platform's
-  wire capacitance and the fast corner with 0.88 times (flow/parasitics.tcl). On r11's routed chip the placement
-  estimate had read -0.03 ns where the sign-off read -0.861 ns. Each PHY's tx_clk_i now hangs on a leaf of its
-  launching registers' tree (it was clocked 1.6 ns before them), clock pins over 150 ps get their own buffer, the
-  receive and SPI scan legs take three delay cells, the shift mode gets a design repair, and the repair at global
-  route is the project's own hook (flow/grt_repair.tcl). R14_STATUS
-
 Open (each stands in signoff/pending with its figure):
 
-- Setup after routing, -0.861 ns on r11: the worst path, from a transmit launch register into u_phy2/tx0_d_i,
-  passes an sg13g2_nor2b_1 at 214 fF and 2.7 ns of slew, and its register is clocked 1.6 ns after the PHY's
-  tx_clk_i; the rest are flop outputs and drive-1 gates on long routed nets, which the repair at global route had
-  met with nominal global-route parasitics. Hold misses by up to 0.047 ns at the egress SRAM data pins and a few
-  registers. The flow changes above address both; they have no sign-off yet.
-- The timing ECO on the routed database (flow/eco.tcl, `make eco`, not in the chain of `make`) is not working yet
-  (r12 and r13, runs/r11_route.rst, sections 7 and 8). Neither result is used.
-- One antenna net on r11 (ratio 200.43 against 200 on Metal2).
+- Hold after routing on r14b: -0.152, -0.127 and -0.099 ns at the slow, typical and fast corners in both modes (up
+  to 27 endpoints), the worst at the egress SRAM data pins, where the SRAM asks 0.86 ns of hold at the slow corner
+  and its register is clocked 0.27 ns before it by another copy of the egress clock gate. The estimates before
+  routing saw no miss there. A hold step of the timing ECO on the routed database is the fix that follows; the ECO
+  (flow/eco.tcl, `make eco`, not in the chain of `make`) worked for shift-mode hold on r11 (r12) and is not yet
+  used (runs/r11_route.rst, sections 7 and 8).
+- One antenna net (fanout_phy_hold_5_net, ratio 227.60 against 200 on Metal3, r14b; 200.43 on r11).
 - The 16 lanes are extracted in part: no wire reaches the bond pad's pin on each lane net, which the kit's cells
   join to the pad pin inside the cells; the lane pins then read 200 ns of slew (electrical).
-- Electrical on r11: 83 pins over 300 fF and slews over the limit on long nets of drive-1 gates (slow corner), and
-  scan_en_delay7/X at 663 fF in the shift mode.
-- Clocks on r11: clock-pin slew 315 ps at typical on nine transmit-tree pins at the end of a 1.4 mm leaf wire, and
-  a shift-mode port skew of 1.574 ns at the receive capture registers, whose scan legs kept four delay cells.
-- drc: the 9 density items above. The PHY area and its keep-out take half of each such window and hold no fill;
-  cut into pieces at the kit's fill limits, the rest of the window reaches at most 23.3 to 24.5% on Metal2 and
-  Metal3 against 25%, so the analog team's GDS must carry fill inside the PHY outline (doc/integration.rst,
-  section 4). The kit's extra rules are left out (decks.extra_rules = false, as the release bar does for over
-  10,000 cells): their general partition ran flat on one thread for over 2 h 20 min on r10 without ending.
-- 'tool:' rows: gatesim (final netlist), power and ir as above; routing counts the 23 signal ports on the bond
-  pads' TopMetal2 as nets above Metal5 (tried again with sign-off 1.6d: the same), while the floorplan check found no
-  signal wire on TopMetal1 or TopMetal2 on the r09 and r10 final databases.
+- Electrical on r14b: besides the lane pins, u_phy1/rx0_d_o[3] drives 216.6 fF against the PHY Liberty's 200 fF.
+  The 83 capacitance and 188 slew misses of r11 are gone.
+- Clocks on r14b: clock-pin slew 192.5 ps at typical on 3 pins against 150 ps (r11: 315 ps on nine).
+- DRC_OPEN
+- 'tool:' rows: the sign-off builds its gate-level model of sg13g2_IOPadAnalog from the kit's Liberty function of
+  its pad pin, and on each analog rail, which is no port, that reads 'assign n = n', so the final netlist's
+  gatesim, power and ir do not build; `make signoff-pads-open` stands in. routing counts the 23 signal ports on the
+  bond pads' TopMetal2 as nets above Metal5 (tried again with sign-off 1.6d: the same), while the floorplan check
+  found no signal wire on TopMetal1 or TopMetal2 on the r09 and r10 final databases.
 - The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
   same cycle count one drop; the chip bench tests the built DESC_DEPTH (4) only; six mutants survive
   (runs/bench_mutants.rst); between a test-mode shift and the following reset the bench does not judge the
-  transmit outputs, which carry scan state.
+  transmit outputs, which carry scan state (doc/interface.rst, section 2.3).
 - The locked planned size (62,000 cells) differs from the specification's estimate of about 31,000 cells.
 
 ## Building and testing
