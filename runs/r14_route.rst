@@ -144,4 +144,25 @@ routing saw no miss there. A hold step of the timing ECO on the routed
 database is the fix that follows. The one capacitance miss is
 u_phy1/rx0_d_o[3], a PHY output at 216.6 fF against its Liberty's 200 fF.
 
-R14_WHOLE
+The whole sign-off (`signoff run signoff/qbox_chip.toml -D results=... --out
+build/signoff_r14b --record`, 75 minutes beside the other runs) ended::
+
+  PASS  lvs          25 of 25 items passed, 4512 s
+  SIGNOFF OPEN qbox_chip (not signed off): 19 passed; open: gatesim, routing, antenna,
+  power, ir, drc, parasitics, slack, clocks, electrical; not applicable: frozen,
+  rebuilt, levels, faults, record
+
+It wrote runs/signoff.csv (14 figures). Against r11, lvs and routing's
+shorts now pass, since the final netlist keeps the analog supply pads' pins
+on their rails as the straps draw them. gatesim, power and ir stop in the
+sign-off's own model of sg13g2_IOPadAnalog ('assign n = n' on each rail, a
+'tool:' row), and `make signoff-pads-open` ran those three checks on a copy
+with the 16 pins open: gatesim 24 of 24 items, power 369.9 mW, ir 0.79% on
+VDD and 0.74% on VSS. drc found the 9 density items of the gap fill in the
+windows that hold a PHY keep-out, and its main deck nothing. The project's
+own checks all passed (clock insertion 1.971 ns, analog drop 9.56 mV,
+TopMetal2 spacing, scan shift through the four chains, four-state reset),
+with utilization 56.9%.
+
+Not done in this pass: the hold step of the timing ECO on the routed
+database, which the hold misses call for, and the stricter antenna deck.
