@@ -14,6 +14,7 @@ all: place
 
 # Stage fragments
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # Locked limits against the project's copies
@@ -70,9 +71,9 @@ own-checks:
 	done; \
 	exit $$failed
 
-# Whole sign-off of the final layout
+# Whole sign-off of the final layout; its figures go to runs/signoff.csv
 signoff-run:
-	signoff run $(CONFIG) --out $(BUILD)/signoff_full
+	signoff run $(CONFIG) --out $(BUILD)/signoff_full --record
 
 # The final netlist's bench, power and ir of the sign-off, on a copy of the
 # final database whose analog supply pad pins are open (the sign-off's model
@@ -88,12 +89,17 @@ signoff-pads-open:
 	signoff run $(CONFIG) --only gatesim,power,ir -D results=$(PADS_OPEN) --out $(BUILD)/signoff_pads_open
 
 # From a clean checkout to the sealed GDS, then the sign-off command and the
-# project's own checks
+# project's own checks, side by side, each with its log in the build folder
 signoff: gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-pads-open || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory signoff-pads-open > $(BUILD)/signoff_pads_open.log 2>&1 & pads=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	wait $$pads || status=1; \
+	for log in signoff_run signoff_pads_open own_checks; do \
+	  echo "== $(BUILD)/$$log.log"; tail -n 30 $(BUILD)/$$log.log; \
+	done; \
 	exit $$status
 
 clean:

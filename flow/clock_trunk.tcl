@@ -141,17 +141,87 @@ if { $scan_legs != 7 } {
 # bounding box along its longer side, and each copy is placed at its
 # group's centroid. The copies share the enable and test inputs, so the
 # gated clock is unchanged.
+#
+# An SRAM and the registers that feed its inputs share one copy. On r14b an
+# egress buffer's data registers stood on another copy, clocked 0.27 ns
+# before the SRAM, whose 0.86 ns hold time (slow corner) they then missed
+# by 0.152 ns after routing.
 set gate_group 250
+set feeder_depth 3
+
+# Registers on the gated net that reach an input of the macro through at
+# most feeder_depth combinational cells
+proc ::trunk_feeders {macro gated depth} {
+  set feeders {}
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level <= $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [info exists seen([$inst getName])] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set seen([$inst getName]) 1
+      set clock [$inst findITerm CLK]
+      if { $clock != "NULL" } {
+        if { [$clock getNet] == $gated } {
+          lappend feeders $clock
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $feeders
+}
 
 set gate_nets {}
 set gate_count 0
+set shared_nets {}
 foreach load [::trunk_loads $core_root] {
   set gate [$load getInst]
   if { [[$gate getMaster] getName] != $gate_master } {
     continue
   }
   set gated  [::trunk_output_net $gate]
-  set groups [::cluster_split [::trunk_loads $gated] $gate_group]
+  set rest   [::trunk_loads $gated]
+  set groups {}
+  foreach sink $rest {
+    set macro [$sink getInst]
+    if { ![[$macro getMaster] isBlock] } {
+      continue
+    }
+    set group [concat [list $sink] [::trunk_feeders $macro $gated $feeder_depth]]
+    foreach member $group {
+      set in_group([$member getId]) 1
+    }
+    puts "clock_trunk: [$macro getName] shares its gate copy with [expr {[llength $group] - 1}] feeding registers"
+    lappend groups $group
+  }
+  set free {}
+  foreach sink $rest {
+    if { ![info exists in_group([$sink getId])] } {
+      lappend free $sink
+    }
+  }
+  array unset in_group
+  if { [llength $free] > 0 } {
+    set groups [concat $groups [::cluster_split $free $gate_group]]
+  }
 
   # The first group stays on the original gate
   $gate setLocation {*}[::cluster_centroid [lindex $groups 0]]
@@ -179,13 +249,38 @@ foreach load [::trunk_loads $core_root] {
     lappend gate_nets $net
     incr gate_count
   }
+  if { $copy > 0 } {
+    foreach pin {GATE SCE} {
+      set net [[$gate findITerm $pin] getNet]
+      if { [lsearch -exact $shared_nets $net] < 0 } {
+        lappend shared_nets $net
+      }
+    }
+  }
+}
+
+# The copies' enable and test-enable nets span the gate's whole group. On
+# r14b one such net (fanout_phy_hold_5_net, to 16 SCE pins) carried a
+# Metal3 run with an antenna ratio of 227.6 against 200, so each of these
+# nets gets a tree by location, its leaves no wider than 150 um.
+set enable_leaf [$db findMaster sg13g2_buf_4]
+set enable_upper [$db findMaster sg13g2_buf_8]
+foreach net $shared_nets {
+  set loads [::trunk_loads $net]
+  regsub -all {[^A-Za-z0-9_]} [$net getName] _ prefix
+  ::cluster_tree $block $enable_leaf $enable_upper $net $loads "gate_enable_$prefix" SIGNAL [expr {150 * $dbu}]
+  puts "clock_trunk: [$net getName], [llength $loads] loads, buffered by location"
 }
 
 # A gate has a drive of 1 only. Each one gets a 16x buffer beside it, and
 # below that a tree with at most eight loads a buffer (8x at the leaves,
 # 16x above), built by splitting the gate's registers by location. The
 # tree builder would make a two-way tree six levels deep here.
+# Leaves are also held to 100 um: on r14b a leaf of eight registers split
+# by count alone spanned far enough that three clock pins read 192.5 ps of
+# slew at the typical corner, against 150 ps.
 set leaf_master [$db findMaster sg13g2_buf_8]
+set leaf_span [expr {100 * $dbu}]
 
 set tree_buffers 0
 foreach gated $gate_nets {
@@ -202,7 +297,7 @@ foreach gated $gate_nets {
   $buffer setLocation {*}[$gate getLocation]
   $buffer setPlacementStatus PLACED
   set before [llength [$block getInsts]]
-  ::cluster_tree $block $leaf_master $tree_master $net $loads "[$gate getName]_tree" CLOCK
+  ::cluster_tree $block $leaf_master $tree_master $net $loads "[$gate getName]_tree" CLOCK $leaf_span
   incr tree_buffers [expr {[llength [$block getInsts]] - $before}]
 }
 set gate_nets {}

@@ -4,9 +4,10 @@
 # ============================================================================
 
 # Loads are split in two along the longer side of their bounding box until
-# each group holds at most limit of them.
-proc ::cluster_split {sinks limit} {
-  if { [llength $sinks] <= $limit } {
+# each group holds at most limit of them and, where span is given (in DBU),
+# its bounding box is no longer than span on either side.
+proc ::cluster_split {sinks limit {span 0}} {
+  if { [llength $sinks] <= 1 } {
     return [list $sinks]
   }
   set xs {}
@@ -18,6 +19,10 @@ proc ::cluster_split {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set longest [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if { [llength $sinks] <= $limit && ($span == 0 || $longest <= $span) } {
+    return [list $sinks]
+  }
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
@@ -33,7 +38,7 @@ proc ::cluster_split {sinks limit} {
   foreach item [lrange $keyed $half end] {
     lappend high [lindex $item 1]
   }
-  return [concat [::cluster_split $low $limit] [::cluster_split $high $limit]]
+  return [concat [::cluster_split $low $limit $span] [::cluster_split $high $limit $span]]
 }
 
 proc ::cluster_centroid {sinks} {
@@ -50,9 +55,10 @@ proc ::cluster_centroid {sinks} {
 
 # A buffer drives each group of at most eight loads, and the buffers are
 # grouped again until the net itself has at most eight loads. The leaves use
-# master and every level above them upper.
-proc ::cluster_tree {block master upper net sinks prefix type} {
-  if { [llength $sinks] <= 8 } {
+# master and every level above them upper. Where span is given, the leaf
+# groups are also held to it.
+proc ::cluster_tree {block master upper net sinks prefix type {span 0}} {
+  if { [llength $sinks] <= 8 && $span == 0 } {
     foreach sink $sinks {
       if { [$sink getNet] != "NULL" } {
         $sink disconnect
@@ -63,7 +69,7 @@ proc ::cluster_tree {block master upper net sinks prefix type} {
   }
   set inputs {}
   set k 0
-  foreach group [::cluster_split $sinks 8] {
+  foreach group [::cluster_split $sinks 8 $span] {
     set buffer [odb::dbInst_create $block $master "${prefix}_$k"]
     set out [odb::dbNet_create $block "${prefix}_${k}_net"]
     $out setSigType $type

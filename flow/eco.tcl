@@ -49,23 +49,30 @@ set_propagated_clock [all_clocks]
 set_max_fanout 8 [current_design]
 
 proc eco_extract { tag } {
-  set spef_slow $::env(RESULTS_DIR)/5_4_eco_${tag}_slow.spef
-  set spef_fast $::env(RESULTS_DIR)/5_4_eco_${tag}_fast.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_${tag}_typ.spef
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $spef_slow
+  write_spef $::env(RESULTS_DIR)/5_4_eco_${tag}_slow.spef
   adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $spef_fast
+  write_spef $::env(RESULTS_DIR)/5_4_eco_${tag}_fast.spef
 }
 
+# Every corner that the session defines (CORNERS), each from its own SPEF
 proc eco_read_spef { tag } {
-  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_${tag}_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_${tag}_fast.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_${tag}_${corner}.spef
+  }
 }
 
 proc eco_report { tag } {
   puts "eco: $tag ($::env(QBOX_ECO_MODE))"
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      puts "eco: $tag $corner $delay"
+      report_checks -path_delay $delay -scenes $corner -format slack_only
+    }
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -91,6 +98,13 @@ proc eco_snapshot { } {
 }
 
 set step $::env(QBOX_ECO_STEP)
+
+# hold: clock-pin slew buffers (func) and hold repair only. full: design and
+# setup repair as well, which on r12 and r13 routed worse than it started.
+set kind $::env(QBOX_ECO_KIND)
+if { $kind ni {hold full} } {
+  utl::error FLW 94 "eco: QBOX_ECO_KIND is '$kind', not hold or full"
+}
 if { $step eq "extract" } {
   eco_extract $mode
   puts "eco: parasitics of the routed database written for the $mode repair"
@@ -125,11 +139,13 @@ if { $mode eq "func" } {
 }
 estimate_parasitics -placement
 eco_read_spef $mode
-if { $mode eq "func" } {
+if { $mode eq "func" && $kind eq "full" } {
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -skip_buffer_removal
+
+# Hold buffers may not take setup below zero (repair_timing's default)
+repair_timing -hold -hold_margin $::env(QBOX_ECO_HOLD_MARGIN) -verbose -skip_buffer_removal
 
 # Legalize the new and resized cells only
 set locked {}

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco finish gds handoff handoff-files
+.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco eco-steps finish gds
 
 # Setup repair on the legal placement; CI leaves it out (PLACE_REPAIR=0)
 PLACE_REPAIR ?= 1
@@ -57,17 +57,28 @@ shift-repair:
 route: cts
 	$(ORFS) route
 
-# Timing ECO on the routed database (flow/eco.tcl), shift-mode hold first,
-# then the func mode, whose setup repair sees the shift-mode hold buffers.
-# Not part of the chain: its detailed routing on the r12 database diverged
-# (731,931 violations at 80% of the first pass, against 15,446 at the end of
-# the first pass of a whole route) and was stopped, so the stage is open
-# (runs/r11_route.rst). Run it by hand on a copy of a routed database.
-eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract QBOX_ECO_MODE=shift QBOX_ECO_STEP=extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift QBOX_ECO_STEP=repair
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func_extract QBOX_ECO_MODE=func QBOX_ECO_STEP=extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func QBOX_ECO_MODE=func QBOX_ECO_STEP=repair
+# Hold ECO on the routed database (flow/eco.tcl), the shift mode first,
+# then the func mode, each against OpenRCX parasitics at the slow, typical
+# and fast corners. It runs once for each routed database (its stamp is
+# newer) and writes 5_2_route.odb back, so the finish stage starts again
+# from the fill cells. Its design and setup repair (QBOX_ECO_KIND = full)
+# routed worse than it started on r12 and r13 and is not in the chain.
+ECO_STAMP   := $(FLOW_RESULTS)/5_4_eco.done
+ECO_CORNERS := slow typ fast
+ECO_KIND    ?= hold
+ECO_ORFS     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(ECO_CORNERS)" \
+                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.05
+
+eco: route
+	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
+	  $(MAKE) --no-print-directory eco-steps && touch $(ECO_STAMP); \
+	fi
+
+eco-steps:
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift_extract QBOX_ECO_MODE=shift QBOX_ECO_STEP=extract
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift QBOX_ECO_STEP=repair
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func_extract QBOX_ECO_MODE=func QBOX_ECO_STEP=extract
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func QBOX_ECO_MODE=func QBOX_ECO_STEP=repair
 
 # ORFS's finish stage merges the GDS, so the PHY's abstract GDS comes first
 PHY_GDS    := $(abspath $(BUILD))/gds/phy_1000bx.gds
@@ -77,7 +88,7 @@ $(PHY_GDS): views/phy_1000bx.lef scripts/gen_phy_gds.py
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/gen_phy_gds.py views/phy_1000bx.lef -o $@
 
-finish: route $(PHY_GDS)
+finish: eco $(PHY_GDS)
 	$(ORFS) finish
 
 # Seal ring and fill on the final GDS. Density is judged by the sign-off's
@@ -85,24 +96,6 @@ finish: route $(PHY_GDS)
 gds: finish
 	$(PYTHON_EXE) scripts/finish_gds.py $(FLOW_RESULTS)/6_final.gds -o $(SEALED_GDS) \
 	  --work $(abspath $(BUILD))/gds/finish
-
-# Hand-off set of the finished chip: the sealed GDS, the final netlist, DEF
-# and SPEF, the constraints of both modes and the PHY views, with a SHA-256
-# manifest. The chip is the package's only die, so no abstract or timing
-# model of the chip itself is made.
-HANDOFF := $(abspath $(BUILD))/handoff
-
-handoff: gds
-	$(MAKE) --no-print-directory handoff-files
-
-handoff-files:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/views $(HANDOFF)/constraints
-	cp $(SEALED_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/qbox_func.sdc constraints/qbox_shift.sdc constraints/qbox_common.tcl $(HANDOFF)/constraints/
-	cp views/phy_1000bx.lef views/phy_1000bx_slow.lib views/phy_1000bx_typ.lib views/phy_1000bx_fast.lib $(PHY_GDS) $(HANDOFF)/views/
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
 
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place

@@ -4,6 +4,58 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Receive capture beside the PHYs
+# ----------------------------------------------------------------------------
+
+# Receive data leaves the PHY 1.0 to 4.0 ns after its receive clock, and the
+# placer had put the capture registers 130 to 970 um from the pins (on r14b
+# u_phy1/rx0_d_o[3] drove 216.6 fF against its Liberty's 200 fF). Every
+# cell that a PHY's digital output drives is moved just outside the
+# keep-out in front of its pin and legalized there.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set capture_offset [expr {round(45 * $dbu)}]
+set moved 0
+foreach phy_name {u_phy1 u_phy2} {
+  set phy [$block findInst $phy_name]
+  set phy_box [$phy getBBox]
+  foreach iterm [$phy getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set to_west  [expr {$x - [$phy_box xMin]}]
+    set to_east  [expr {[$phy_box xMax] - $x}]
+    set to_south [expr {$y - [$phy_box yMin]}]
+    set to_north [expr {[$phy_box yMax] - $y}]
+    set nearest [lindex [lsort -integer [list $to_west $to_east $to_south $to_north]] 0]
+    if { $nearest == $to_east } {
+      set x [expr {[$phy_box xMax] + $capture_offset}]
+    } elseif { $nearest == $to_west } {
+      set x [expr {[$phy_box xMin] - $capture_offset}]
+    } elseif { $nearest == $to_north } {
+      set y [expr {[$phy_box yMax] + $capture_offset}]
+    } else {
+      set y [expr {[$phy_box yMin] - $capture_offset}]
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { ![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]
+           || [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "place: $moved receive capture cells moved beside their PHY pins"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constant nets of the functional mode
 # ----------------------------------------------------------------------------
 
@@ -13,7 +65,6 @@
 # unbuffered gets a tree by location here.
 source $::env(PROJECT_DIR)/flow/cluster.tcl
 
-set block [ord::get_db_block]
 set db    [ord::get_db]
 set fanout_leaf  [$db findMaster sg13g2_buf_8]
 set fanout_upper [$db findMaster sg13g2_buf_16]

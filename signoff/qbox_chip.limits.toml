@@ -1,6 +1,6 @@
 kind = "block"
 kit  = "ihp-sg13g2"
-cells = 62000
+cells = 162000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -115,3 +115,7 @@ min    = 100.0
 [[goal]]
 figure = "bench_max_cross_latency_cycles"
 max    = 12
+
+[[goal]]
+figure = "die_area_um2"
+max    = 10497600
