@@ -260,9 +260,11 @@ foreach strap $straps {
 # cell's vdd and vss rails) and the short strap ends between the ring and the
 # PHY lie across the strap paths. Those within the wide-line spacing of a
 # strap are removed with their vias, because the supply pads keep their own
-# connections. Only shapes that stay within the PHY's 30 um TopMetal2 edge
-# strip of the core edge may go; any other core-grid shape in the way is an
-# error.
+# connections. A core strap that runs on into the core beside a column (once
+# the PHY no longer stands centred on its pads, r15) is cut back to the
+# spacing instead, and is still fed from its other end and by every
+# TopMetal1 strap that crosses it. Any other core-grid shape in the way is
+# an error.
 set core [$block getCoreArea]
 set edge_strip [um 30]
 set clear {}
@@ -272,13 +274,37 @@ foreach rect $analog_rects(TopMetal2) {
   lappend clear [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
 }
 set tm2 [$tech findLayer TopMetal2]
+
+# Cuts up to TopMetal2 inside a removed shape, or with overlap set, any that
+# reach into it. Stacks below them still join the ring and would be left
+# floating without it.
+proc clear_cuts { swire x0 y0 x1 y1 overlap } {
+  foreach via [$swire getWires] {
+    if { ![$via isVia] || [$via yMin] < $y0 || [$via yMax] > $y1 } {
+      continue
+    }
+    if { $overlap ? ([$via xMax] <= $x0 || [$via xMin] >= $x1) : ([$via xMin] < $x0 || [$via xMax] > $x1) } {
+      continue
+    }
+    set definition [$via getTechVia]
+    if { $definition == "NULL" } {
+      set definition [$via getBlockVia]
+    }
+    if { $definition != "NULL" && [[$definition getTopLayer] getName] == "TopMetal2" } {
+      odb::dbSBox_destroy $via
+    }
+  }
+}
+
 set removed 0
+set trimmed 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} || [string match PHY*_AV* [$net getName]] } {
     continue
   }
   foreach swire [$net getSWires] {
     set doomed {}
+    set cut_back {}
     foreach wire [$swire getWires] {
       if { [$wire isVia] || [$wire getTechLayer] ne $tm2 } {
         continue
@@ -287,40 +313,42 @@ foreach net [$block getNets] {
         lassign $box x0 y0 x1 y1
         if { [$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1 } {
           if { [$wire xMax] > [$core xMin] + $edge_strip && [$wire xMin] < [$core xMax] - $edge_strip } {
-            utl::error FLW 46 [format "Analog supply: %s TopMetal2 at %.2f %.2f lies inside the core in a strap's way" \
-              [$net getName] [expr {[$wire xMin] / double($dbu)}] [expr {[$wire yMin] / double($dbu)}]]
+            if { [$wire xMin] >= $x0 && $x1 < [$core xMin] + $edge_strip } {
+              lappend cut_back [list $wire $x1 [$wire xMax]]
+            } elseif { [$wire xMax] <= $x1 && $x0 > [$core xMax] - $edge_strip } {
+              lappend cut_back [list $wire [$wire xMin] $x0]
+            } else {
+              utl::error FLW 46 [format "Analog supply: %s TopMetal2 at %.2f %.2f lies inside the core in a strap's way" \
+                [$net getName] [expr {[$wire xMin] / double($dbu)}] [expr {[$wire yMin] / double($dbu)}]]
+            }
+          } else {
+            lappend doomed $wire
           }
-          lappend doomed $wire
           break
         }
       }
     }
     foreach wire $doomed {
-      set x0 [$wire xMin]
-      set y0 [$wire yMin]
-      set x1 [$wire xMax]
-      set y1 [$wire yMax]
-      foreach via [$swire getWires] {
-        if { ![$via isVia] || [$via xMin] < $x0 || [$via xMax] > $x1
-             || [$via yMin] < $y0 || [$via yMax] > $y1 } {
-          continue
-        }
-        # Only the cut up to the stub goes; stacks below it still join the
-        # ring and would be left floating without it
-        set definition [$via getTechVia]
-        if { $definition == "NULL" } {
-          set definition [$via getBlockVia]
-        }
-        if { $definition != "NULL" && [[$definition getTopLayer] getName] == "TopMetal2" } {
-          odb::dbSBox_destroy $via
-        }
-      }
+      clear_cuts $swire [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] 0
       odb::dbSBox_destroy $wire
       incr removed
     }
+    foreach entry $cut_back {
+      lassign $entry wire keep_x0 keep_x1
+      set y0 [$wire yMin]
+      set y1 [$wire yMax]
+      if { $keep_x0 > [$wire xMin] } {
+        clear_cuts $swire [$wire xMin] $y0 $keep_x0 $y1 1
+      } else {
+        clear_cuts $swire $keep_x1 $y0 [$wire xMax] $y1 1
+      }
+      odb::dbSBox_destroy $wire
+      odb::dbSBox_create $swire $tm2 $keep_x0 $y0 $keep_x1 $y1 STRIPE
+      incr trimmed
+    }
   }
 }
-utl::info FLW 47 "Analog supply: [llength $straps] straps, $removed core-grid stubs removed from their way"
+utl::info FLW 47 "Analog supply: [llength $straps] straps, $removed core-grid stubs removed from their way, $trimmed straps cut back"
 
 # ----------------------------------------------------------------------------
 # Serial lanes
