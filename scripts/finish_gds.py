@@ -58,6 +58,12 @@ LARGE = {
 BAND_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 BAND_REACH = 400.0
 
+# The keep-out bars cells and Metal1 to Metal4 only, so the ring between
+# the PHY outline and the keep-out edge takes Activ, GatPoly and the layers
+# above Metal4. Activ stays FRONT.margin outside the outline because the
+# PHY's own layout can place devices at its edge.
+RING_LAYERS = ("Metal5", "TopMetal1", "TopMetal2")
+
 # Gap fill: what the grids leave free, cut on a 5.4 um pitch by 0.5 um
 # lines and opened to 1 um, so every piece lies between the 1 um minimum
 # width (MFil.a1, AFil.a1) and the 5 um maximum (MFil.a2, AFil.a). A
@@ -471,8 +477,8 @@ def main():
     phys = [cell.bbox().transformed(trans) for cell, trans in blockers.macros if cell.name == PHY]
     if len(phys) != 2:
         sys.exit(f"expected two {PHY} instances, found {len(phys)}")
-    keep_out = enlarge(numpy.array([[box.left, box.bottom, box.right, box.top] for box in phys], dtype=numpy.int64),
-                       round(PHY_KEEP_OUT / dbu))
+    phy_boxes = numpy.array([[box.left, box.bottom, box.right, box.top] for box in phys], dtype=numpy.int64)
+    keep_out = enlarge(phy_boxes, round(PHY_KEEP_OUT / dbu))
     pads = blockers.macro_boxes({DFPAD})
     log(f"blockers   {len(blockers.small)} cell masters, {len(blockers.macros)} macros and pads, "
         f"{len(pads)} bond pads, PHY keep-outs {[str(db.Box(*box).to_dtype(dbu)) for box in keep_out.tolist()]}, "
@@ -485,9 +491,10 @@ def main():
     for metal, pattern in LARGE.items():
         mark = time.time()
         number = METALS[metal]
+        phy_block = enlarge(phy_boxes, round(pattern.margin / dbu)) if metal in RING_LAYERS else keep_out
         blocking = [enlarge(blockers.boxes([(number, DRAWING), (number, PIN), (number, FILLER)]), round(pattern.margin / dbu)),
                     enlarge(blockers.macro_boxes({number}), round(pattern.margin / dbu)),
-                    keep_out, enlarge(pads, round(PAD_MARGIN_METAL / dbu)), corners]
+                    phy_block, enlarge(pads, round(PAD_MARGIN_METAL / dbu)), corners]
         grid = Grid(area, pattern, dbu)
         for boxes in blocking:
             grid.block(boxes)
@@ -513,7 +520,7 @@ def main():
     grid.block(corners)
     grid.block(enlarge(blockers.cell_outlines({ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, THICK_OXIDE}), round(FRONT.margin / dbu)))
     grid.block(enlarge(blockers.boxes([(ACTIV, DRAWING), (GATPOLY, DRAWING), (NWELL, DRAWING)]), round(FRONT.margin / dbu)))
-    grid.block(keep_out)
+    grid.block(enlarge(phy_boxes, round(FRONT.margin / dbu)))
     grid.block(enlarge(pads, round(PAD_MARGIN_FRONT / dbu)))
     for number, layer in enumerate(FRONT_LAYERS):
         boxes = grid.shapes(number)
@@ -526,7 +533,8 @@ def main():
     front_numbers = {ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, THICK_OXIDE}
     blocked = region_boxes(numpy.concatenate([enlarge(blockers.cell_outlines(front_numbers), round(GAP_SPACE / dbu)),
                                               enlarge(blockers.macro_boxes(front_numbers), round(FRONT.margin / dbu)),
-                                              keep_out, enlarge(pads, round(PAD_MARGIN_FRONT / dbu)), corners]))
+                                              enlarge(phy_boxes, round(FRONT.margin / dbu)),
+                                              enlarge(pads, round(PAD_MARGIN_FRONT / dbu)), corners]))
     footprints = grid.sites()
     footprints = numpy.concatenate([footprints, footprints + numpy.array(grid.footprint)], axis=1)
     obstacles = []
