@@ -8,11 +8,51 @@ Lockyer-QBOX integration notes
 The Lockyer-QBOX is a flat chip in IHP SG13G2: two PHY hard macros
 (phy_1000bx), ten SRAMs and the standard-cell core inside a ring of 71 pads,
 bonded into an 80-lead QFP. It is handed to chip integration as one sign-off
-level, ``qbox_chip``. The ports, registers and resets are given in the
-Lockyer-QBOX interface specification, and the floorplan, clocking and
-pad-to-lead list in the Lockyer-QBOX specification, sections 8 to 12.
+level, ``qbox_chip``, on a 3240 x 3240 um die. The ports, registers and
+resets are given in the Lockyer-QBOX interface specification, and the
+floorplan, clocking and lead table in the Lockyer-QBOX specification,
+sections 8 to 12.
 
-2. Supplies
+The hand-off views are built by ``make handoff`` from the final routed
+database (section 9). The figures in this document come from run r14b, the
+best routed database so far. It is not signed off, and its open items are
+listed in section 10.
+
+2. Package and leads
+====================
+
+Lead 1 is at the top of the west side, and leads count anticlockwise, 20 to
+a side at a 100 um bond-pad pitch. Ring 1 connects on the west side and ring
+2 on the east, in the order of the board's two ring connectors. The sides
+hold the pads below.
+
+=====  =====  =========================================  ==================================  ======================
+Side   Leads  Signal pads                                Supply pads                         Unused leads
+=====  =====  =========================================  ==================================  ======================
+West   1-20   phy1 lanes (8), phy1_refclk                PHY1_AVDD (2), PHY1_AVSS (2),       20
+                                                         2 VDD and VSS pairs, 1 IOVDD and
+                                                         IOVSS pair
+South  21-40  scan_in[3:0], scan_en, scan_clk,           1 VDD and VSS pair, 1 IOVDD and     40
+              test_mode, spi_sck, spi_csn, spi_mosi,     IOVSS pair
+              spi_miso, scan_out[3:0]
+East   41-60  phy2 lanes (8), phy2_refclk                PHY2_AVDD (2), PHY2_AVSS (2),       41
+                                                         2 VDD and VSS pairs, 1 IOVDD and
+                                                         IOVSS pair
+North  61-80  rst_n, sts[4:0]                            3 VDD and VSS pairs, 1 IOVDD and    61, 64, 75, 76, 79, 80
+                                                         IOVSS pair
+=====  =====  =========================================  ==================================  ======================
+
+The lead of every pad is given in section 12 of the Lockyer-QBOX
+specification. The hand-off's pad-to-lead list (``qbox_chip_leads.csv``) is written
+from the final database: each bond pad's lead follows from its position, and
+its net from the database's connection. ``scripts/handoff/check_leads.py``
+then holds the list to that lead table and fails the hand-off on any
+difference in side, net, pad instance or pad cell. On r14b all 80 leads
+agree. On a copy of r14b with two pads swapped (spi_mosi and spi_miso, then
+VDD and VSS on the south side) it reported six differences each and failed
+(run record "Hand-off views of r14b").
+
+3. Supplies
 ===========
 
 The chip has three kinds of supply, listed below.
@@ -30,19 +70,49 @@ PHYn_AVSS                (sg13g2_IOPadAnalog)
 
 The core supply pairs are spread over all four sides (2 west, 1 south, 2 east
 and 3 north), each side also has one pad-ring pair, and the pad ring runs
-around the die by abutment. The analog supply of each PHY sits on the PHY's own
-side between its lanes (leads 4, 7, 13 and 16 on the west, 45, 48, 54 and 57 on
-the east). It is kept on nets of its own (PHY1_AVDD, PHY1_AVSS, PHY2_AVDD,
-PHY2_AVSS), which never join the core grid and are fed only from their pads.
-On the board each analog pair should be decoupled at the package and kept
-apart from VDD, because the specification limits the drop from pad to macro
-pin to 2% (24 mV). The straps from the analog pads to the PHY pins are TopMetal2
-lines that cross the core ring's TopMetal1 without a via, with a via stack from
-the pad's Metal2 and Metal3 pin beside each pad. scripts/check_analog_ir.tcl
-measures their drop and current density and scripts/check_tm2_spacing.py
-their TopMetal2 spacing (run record analog_supply).
+around the die by abutment. The analog supply of each PHY sits on the PHY's
+own side between its lanes (leads 4, 7, 13 and 16 on the west, 45, 48, 54
+and 57 on the east). It is kept on nets of its own (PHY1_AVDD, PHY1_AVSS,
+PHY2_AVDD, PHY2_AVSS), which never join the core grid and are fed only from
+their pads. On the board each analog pair should be decoupled at the package
+and kept apart from VDD, because the specification limits the drop from pad
+to macro pin to 2% (24 mV).
 
-3. Clocks
+Each analog pad feeds its PHY pin through a via stack from the pad's Metal2
+port to TopMetal2 and a TopMetal2 strap that crosses the core ring's
+TopMetal1 side without a via. The avss straps take the outer column, so the
+two straps of one side nest. Their sizes are given below (run record "PHY
+analog supply straps").
+
+==========================  ==========  ===========
+Part                        Width (um)  Path (ohm)
+==========================  ==========  ===========
+Via stack, Metal2 entry     7.5, 24.77  0.18
+avdd column and branch      27, 10      0.27, 0.33
+avss column and branch      18, 10      0.60, 0.68
+==========================  ==========  ===========
+
+The project's analog check (``scripts/check_analog_ir.tcl``) measures the
+drop and current density of the drawn straps, and ``scripts/check_tm2_spacing.py``
+their TopMetal2 spacing. The analog check gave the figures below on the
+final database of r14b, with 30 mA drawn at each PHY pin.
+
+==========  =========  ==========  =====================================
+Rail        Drop (mV)  EM ratio    Worst part
+==========  =========  ==========  =====================================
+PHYn_AVDD   4.45       0.330       Metal2 entry, 16.36 mA over 24.77 um
+PHYn_AVSS   9.56       0.323       Metal2 entry, 15.99 mA over 24.77 um
+==========  =========  ==========  =====================================
+
+Both PHYs give the same figures, since the east straps mirror the west ones,
+and the TopMetal2 check found no TM2.bR violation and no short.
+With one pad of a rail lost, its partner carries the whole 30 mA and still
+meets both limits. The drop leaves out the pad cell's own metal and the bond
+wire. The sign-off's core IR drop on r14b is 0.79% on VDD and 0.74% on VSS
+at 369.9 mW, against the specification's 3%, measured on the copy of the
+final database with the analog pad pins open (section 10).
+
+4. Clocks
 =========
 
 Each PHY takes a 25 MHz reference on its own pad (phy1_refclk at lead 10,
@@ -52,62 +122,105 @@ without a reference on phy1_refclk. The receive clocks are recovered by the
 PHYs from their lanes and the transmit clocks come from each PHY's tx_clk_o
 (125 MHz with 100 ppm). u_phy2's clk_core_o is not used. spi_sck runs at up to
 10 MHz and only during transfers. scan_clk (25 MHz) is used in shift mode only.
-All clocks are asynchronous to one another.
+All clocks are asynchronous to one another. The core clock insertion from
+u_phy1/clk_core_o is 1.971 ns at the slow corner on r14b, against the
+specification's 3.0 ns.
 
-4. PHY macro views
-==================
-
-The PHY macro comes from the analog team as a black box. This project writes
-its views from the figures of the specification, as listed below, so that the
-chip can be placed, timed and simulated. They must be replaced by the analog
-team's own views when those exist, and the chip must then be timed again.
-
-=============================  ==========================================================================
-View                           Content
-=============================  ==========================================================================
-views/phy_1000bx.lef           600 x 450 um block. Lanes and refclk_i on Metal5 and avdd, avss on
-                               TopMetal2 along the pad-facing edge; digital pins on Metal5 tracks along
-                               the core-facing edge, grouped by lane; vdd and vss as full-height
-                               TopMetal1 stripes; obstructions on every layer with Metal5 open only at
-                               the pins, and TopMetal2 closed along the pad-facing edge except at the
-                               analog supply pins.
-views/phy_1000bx_slow.lib,     Timing at the three corners. rxN_d_o, rxN_dv_o and rxN_er_o change 1.0
-_typ.lib, _fast.lib            to 4.0 ns after rxN_clk_o; txN_d_i, txN_en_i and txN_er_i are checked
-                               at tx_clk_i with 3.5 ns setup and 0.3 ns hold. Only the output slew
-                               follows the corner.
-tb/phy_1000bx_model.sv         Simulation model with the same ports, used by the testbench.
-scripts/gen_phy_gds.py         Abstract GDS made from the LEF at build time: outline, pin shapes and
-                               labels, no device layers, so that the decks take the macro as a black
-                               box.
-scripts/gen_phy_views.py       Generator of the abstract and the Liberty views.
-scripts/check_phy_arcs.tcl     OpenSTA check of the receive window and the transmit setup and hold arcs
-                               of both lanes against the Liberty views.
-=============================  ==========================================================================
-
-The floorplan adds a 40 um keep-out around each PHY for cells and Metal1 to
-Metal4, open on the pad side so that the lanes and the reference clock reach
-the macro from their pads. Its pins are therefore reached on Metal5 only.
-
-Fill stays out of each PHY and its keep-out. With the abstract GDS, which
-draws nothing inside the outline, 9 density windows of 800 um around the PHYs
-fall below the kit's local minimums for Activ, Metal2 and Metal3 on the r11
-layout with the project's gap fill (run record gds_finish). The analog team's
-GDS must therefore carry its own fill inside the macro, about 9% of Activ,
-Metal2 and Metal3 at least, for those windows to pass.
-
-5. Board loads and pads
-=======================
+5. Board loads and timing at the pins
+=====================================
 
 Every output drives a 10 pF board load. The outputs (spi_miso, scan_out[3:0],
 sts[4:0]) use sg13g2_IOPadOut30mA, whose Liberty max_capacitance at the slow
 corner (2.6 pF) is below the board load. The delay tables of the pad cover
 10 pF, so the pad pins are held to the range of those tables instead. The
-timing at that load is reported by the sign-off runs. The inputs use
-sg13g2_IOPadIn and are timed with a sg13g2_buf_4 driver. The lanes and the
-analog supply pass sg13g2_IOPadAnalog cells straight to the PHY.
+inputs use sg13g2_IOPadIn and are timed with a sg13g2_buf_4 driver. The lanes
+and the analog supply pass sg13g2_IOPadAnalog cells straight to the PHY.
 
-6. Modes and test pins
-======================
+The timing at the pins below is read from the chip's timing models of r14b
+(``qbox_chip_func_*.lib`` and ``qbox_chip_shift_*.lib``). Each model is
+written by OpenSTA's write_timing_model from the final database, the
+corner's extracted parasitics and the constraints of its mode, without the
+board driver. Setup and hold count from the clock edge at the pin, and
+output delays are read at 10 pF. Note that the models hold the corner's
+delays without the constraints' 5% OCV derate and clock uncertainty. A slow
+model written with the derates left out of its constraints was identical to
+the hand-off's. The sign-off's timing of r14b applies both, and its setup
+and output checks passed in both modes at every corner. The SPI figures, in
+ns, are given below.
+
+=================================================  ======  ======  ======
+Parameter                                          Slow    Typ     Fast
+=================================================  ======  ======  ======
+spi_mosi setup to spi_sck rising                   0.476   0.263   0.123
+spi_mosi hold after spi_sck rising                 0.240   0.179   0.137
+spi_csn setup to spi_sck rising                    2.492   1.477   0.890
+spi_csn hold after spi_sck rising                  -1.345  -0.775  -0.450
+spi_miso valid after spi_sck falling, latest       7.331   4.568   3.152
+spi_miso valid after spi_sck falling, earliest     7.056   4.184   2.766
+spi_miso transition at 10 pF                       2.54    1.67    1.22
+rst_n release before spi_sck rising                1.246   0.703   0.406
+=================================================  ======  ======  ======
+
+Against the host's budgets of the interface specification, section 2.2,
+spi_mosi arrives 10 ns before the rising edge and keeps 9.52 ns of margin
+at the slow corner. spi_miso, launched on the falling edge, is valid 7.67 ns
+before the 35 ns output budget to the next rising edge begins. The scan
+figures of the shift mode, in ns, follow.
+
+=================================================  ======  ======  ======
+Parameter                                          Slow    Typ     Fast
+=================================================  ======  ======  ======
+scan_in[0], [1], [3] setup to scan_clk rising      3.059   1.710   1.004
+scan_in[0], [1], [3] hold after scan_clk rising    -2.033  -1.165  -0.689
+scan_in[2] setup to scan_clk falling               -1.857  -1.174  -0.792
+scan_in[2] hold after scan_clk falling             2.530   1.593   1.037
+scan_en setup to scan_clk rising                   4.912   3.103   2.069
+scan_en hold after scan_clk rising                 -1.086  -0.739  -0.568
+scan_en setup to scan_clk falling                  4.001   2.512   1.686
+scan_out valid after scan_clk rising, latest       9.385   5.841   4.034
+scan_out valid after scan_clk rising, earliest     8.167   4.948   3.337
+=================================================  ======  ======  ======
+
+Chain 2 starts at a register clocked on the falling edge of scan_clk, so
+scan_in[2] is sampled half a period after the others, and scan_en also
+reaches registers clocked on the falling edge. With inputs valid 0 to 10 ns
+after the rising edge and a 10 ns output budget, every scan port meets its
+budget at every corner. The least margin is the hold of scan_en at the fast
+corner (0.568 ns), because the tester may change it at the clock edge itself.
+
+The models carry only what the timer sees at the ports. Note that the
+func-mode models also hold checks of rst_n and scan_in[2] against spi_sck,
+and the shift-mode models arcs of sts, spi_mosi and spi_miso against
+scan_clk. They come from the constraints that bound those ports in length,
+and carry no board timing. sts[4:0] are launched from clk_core, which is
+generated inside the chip, so their func-mode model has no arc. The lanes
+have their pin capacitance only, and the analog supply pads are not in the
+models.
+
+6. Reset and test-mode sequences
+================================
+
+Every reset is active low with asynchronous assertion and synchronized
+release (interface specification, section 5). The chip reset runs as
+follows.
+
+====  ===================================================================
+Step  Action
+====  ===================================================================
+1     Apply the supplies and the 25 MHz references on phy1_refclk and
+      phy2_refclk, with rst_n low and test_mode low.
+2     Hold rst_n low for at least 1 us. No port receives or sends,
+      spi_miso is low and sts[4:0] are 0.
+3     Release rst_n. The first SPI transfer may start at once.
+4     Frames whose preamble starts 300 ns or more after the release are
+      received whole. For the first 256 core cycles (2.2 us) the tables
+      are cleared, and frames are passed but not crossed (no_way).
+====  ===================================================================
+
+The core clock comes from u_phy1, so the core reset is released only once
+phy1_refclk runs. A port reset by its CTRL.soft_reset bit, by CTRL.port_en
+at 0 or by a lane sync loss affects that port alone, as given in the
+interface specification, section 5.3.
 
 The chip has two modes, given below.
 
@@ -120,32 +233,275 @@ shift    1          timed    Every clock mux selects scan_clk, reset synchronize
                              transmit data to the PHYs is 0
 =======  =========  =======  ===============================================================
 
-Four scan chains run from scan_in[3:0] to scan_out[3:0]. scan_en selects shift
-(1) or capture (0) on scan_clk. In shift mode rst_n resets every register
-directly, so it must be held high while chains are shifted. test_mode must not
-change while the chip is in use, and the chip must be reset with rst_n after
-it returns to 0.
+A scan test runs as follows.
 
-7. Hand-off views
+====  ===================================================================
+Step  Action
+====  ===================================================================
+1     Set test_mode to 1 with rst_n high. test_mode is static within a
+      mode and must not change while the chip is in use.
+2     Shift with scan_en at 1 and capture with scan_en at 0, on
+      scan_clk (40 ns). Four chains run from scan_in[3:0] to
+      scan_out[3:0]. rst_n resets every register directly in this mode,
+      so it must stay high while chains are shifted.
+3     Set test_mode to 0 and assert rst_n for at least 1 us. The
+      transmit units hold scan state until then and can send fragments
+      on the lanes, which rst_n stops at once.
+====  ===================================================================
+
+7. PHY macro views
+==================
+
+The PHY macro comes from the analog team as a black box. This project writes
+its views from the figures of the specification, as listed below, so that the
+chip can be placed, timed and simulated. They must be replaced by the analog
+team's own views when those exist, and the chip must then be timed again.
+
+=============================  ==========================================================================
+View                           Content
+=============================  ==========================================================================
+views/phy_1000bx.lef           Abstract, section 7.1
+views/phy_1000bx_slow.lib,     Timing at the three corners. rxN_d_o, rxN_dv_o and rxN_er_o change 1.0
+_typ.lib, _fast.lib            to 4.0 ns after rxN_clk_o, and txN_d_i, txN_en_i and txN_er_i are
+                               checked at tx_clk_i with 3.5 ns setup and 0.3 ns hold. Only the output
+                               slew follows the corner.
+tb/phy_1000bx_model.sv         Simulation model with the same ports, used by the testbench.
+scripts/gen_phy_gds.py         Abstract GDS made from the LEF at build time: outline, pin shapes and
+                               labels, no device layers, so that the decks take the macro as a black
+                               box.
+scripts/gen_phy_views.py       Generator of the abstract and the Liberty views.
+scripts/check_phy_arcs.tcl     OpenSTA check of the receive window and the transmit setup and hold arcs
+                               of both lanes against the Liberty views.
+=============================  ==========================================================================
+
+7.1 Abstract
+------------
+
+The macro is 600 x 450 um. u_phy1 is placed at (360, 1391.04) um and u_phy2,
+mirrored, at (2280, 1391.04) um, each with its pad-facing edge on the core
+edge. The pins of the abstract are listed below (coordinates in the macro's
+own frame, pad-facing edge at x 0).
+
+=====================================  =========  ==========================================
+Pins                                   Layer      Place
+=====================================  =========  ==========================================
+lane0_*, lane1_* (8), 4 x 1 um         Metal5     Pad-facing edge, y 54.5 to 395.3 um
+refclk_i                               Metal5     Pad-facing edge, y 225.0 um
+avdd (2 ports), avss (2 ports),        TopMetal2  Pad-facing edge, avdd at y 5 and 435 um,
+10 x 10 um                                        avss at y 25 and 415 um
+rx0_*, tx0_*, clk_core_o, tx_clk_o,    Metal5     Core-facing edge (x 600), 0.2 um pins at a
+tx_clk_i, hold_i, rx1_*, tx1_* (48)               1.68 um pitch, grouped by lane
+vdd, vss (4 stripes each), 6 um        TopMetal1  Full height, vdd at x 80 + 150k, vss at
+                                                  x 100 + 150k um
+=====================================  =========  ==========================================
+
+Metal1 to Metal4 are obstructed over the whole macro. Metal5 is obstructed
+except at the pins of both edges, TopMetal1 except at the vdd and vss
+stripes, and TopMetal2 along a 30 um band of the pad-facing edge except at
+the analog supply pins. The floorplan adds a 40 um keep-out around each PHY
+for cells and Metal1 to Metal4, open on the pad side so that the lanes and
+the reference clock reach the macro from their pads. Its digital pins are
+therefore reached on Metal5 only. The vdd and vss stripes join the core
+grid.
+
+8. PHY layout from the analog team
+==================================
+
+8.1 Fill
+--------
+
+The chip's fill stays out of each PHY outline and its 40 um keep-out on
+every layer. With the abstract GDS, which draws nothing inside the outline,
+the kit's density deck (800 x 800 um windows stepped by 400 um, 25% minimum
+on Activ, Metal2 and Metal3) finds 9 windows below the minimum on r14b, all
+in the band that holds both PHYs. The PHY outline and its keep-out take 46
+to 50% of such a window, and fill outside them cannot make up the rest
+(run record "GDS finishing: seal ring, fill and density on the placed
+chip", section 7). The analog team's GDS must therefore carry fill inside
+the macro. The table below gives, for each failing window of r14b, the area
+that is short and the density that the part of the PHY outline inside the
+window must add.
+
+=========================  ======  ========  ==========  ==========  ========
+Window (um)                Layer   r14b (%)  Short       PHY inside  Needed
+                                             (um2)       (um2)       in PHY
+=========================  ======  ========  ==========  ==========  ========
+(0,1200)-(800,2000)        Activ   23.21     11,468      198,000     5.8%
+(400,1200)-(1200,2000)     Activ   21.67     21,346      252,000     8.5%
+(400,1200)-(1200,2000)     Metal2  21.32     23,561      252,000     9.4%
+(400,1200)-(1200,2000)     Metal3  20.99     25,697      252,000     10.2%
+(2000,1200)-(2800,2000)    Activ   22.92     13,344      234,000     5.7%
+(2000,1200)-(2800,2000)    Metal2  21.83     20,306      234,000     8.7%
+(2000,1200)-(2800,2000)    Metal3  21.44     22,777      234,000     9.7%
+(2400,1200)-(3200,2000)    Activ   23.60     8,945       216,000     4.1%
+(2440,1200)-(3240,2000)    Activ   23.37     10,432      198,000     5.3%
+=========================  ======  ========  ==========  ==========  ========
+
+Each PHY must therefore hold at least 9% Activ, 10% Metal2 and 11% Metal3
+of its outline, spread over the whole macro, since the windows step by
+400 um and each takes a different part of it. A macro filled to the kit's
+usual 25% minimum on every layer meets this with margin. Metal1, Metal4,
+Metal5 and GatPoly already pass in every window without the macro. The fill
+inside the macro must keep each layer's global density within the kit's
+range (35 to 60% on Metal1 to Metal5, 35 to 55% Activ, at least 15%
+GatPoly, 25 to 70% on TopMetal1 and TopMetal2). On r11 with the same fill
+the chip read 38.50% Activ and 44.96 to 56.96% on Metal1 to Metal5, so
+Metal5 leaves the least room below its maximum. The keep-out ring itself is
+part of the chip and stays empty.
+
+8.2 What is run again
+---------------------
+
+The analog team's GDS replaces the abstract at u_phy1 and u_phy2 in
+``qbox_chip.gds``. The checks below must then be run again on the merged
+layout.
+
+================================  ==============================================================
+Check                             Reason
+================================  ==============================================================
+DRC, main deck and density        The macro's own shapes meet the chip's at the outline, and its
+                                  fill decides the 9 windows of section 8.1
+LVS                               The decks take the abstract as a black box. A macro with
+                                  devices needs its own netlist for the comparison
+Extraction of the lane nets       The 16 lane nets run from the pads to the PHY's Metal5 pins and
+                                  are extracted only in part on r14b (section 10)
+Timing with the analog team's     The receive window, the transmit setup and hold at tx_clk_i and
+Liberty                           the clock pins' insertion follow the real macro
+Analog drop and TopMetal2 check   The straps end at the macro's avdd and avss pins, and wide
+                                  TopMetal2 inside the macro counts for TM2.bR
+Antenna                           The lane and digital pins carry an assumed diffusion area
+                                  (2.8 um2 on Metal5) in the abstract
+================================  ==============================================================
+
+9. Hand-off views
 =================
 
-The hand-off is made from the final routed database by the Makefile. The views
-and their state are listed below.
+``make handoff`` builds the sealed GDS and then runs ``make handoff-files``,
+which makes the set below from an existing result folder
+(``make handoff-files BUILD=... FLOW_RESULTS=...``). Every file is listed
+with its SHA-256 sum in MANIFEST.sha256. The set was built from r14b in
+6.0 minutes on two threads (run record "Hand-off views of r14b").
 
-===========================  ========================================  =====================================
-View                         Source                                    State
-===========================  ========================================  =====================================
-GDS, sealed and filled       Final routed database                     Not built yet; the flow stops at
-                                                                       placement
-LEF abstract of the chip     Final routed database                     Not built yet
-Liberty of the chip          Final routed database, each corner        Not built yet
-Netlist                      Final routed database                     Not built yet
-SPEF                         Extraction at each corner                 Not built yet
-SDC                          constraints/qbox_func.sdc,                In place, checked early on the
-                             constraints/qbox_shift.sdc                floorplan database
-PHY views                    Section 4                                 In place
-Pad-to-lead list             Lockyer-QBOX specification, section 12    In place
-===========================  ========================================  =====================================
+===============================  ==========================================================
+File                             Content
+===============================  ==========================================================
+qbox_chip.gds                    Sealed GDS with metal and front-end fill, PHY abstracts
+qbox_chip.def                    Final DEF
+qbox_chip.lef                    Die outline, 47 pins with one TopMetal2 port on each of
+                                 the 71 bond pads (supply nets have one port for each pad),
+                                 Metal1 to TopMetal1 obstructed over the die, TopMetal2
+                                 obstructed except at the bond pads
+qbox_chip_func_<corner>.lib      Timing model of the func mode (SPI ports)
+qbox_chip_shift_<corner>.lib     Timing model of the shift mode (scan ports)
+qbox_chip.v, qbox_chip_pg.v      Final netlist without and with supply pins
+qbox_chip_<corner>.spef          Parasitics at slow_1p08V_125C, typ_1p20V_25C and
+                                 fast_1p32V_m40C
+qbox_chip_func.sdc,              Constraints of each mode in one file, with qbox_common.tcl
+qbox_chip_shift.sdc              inlined
+qbox_chip_leads.csv              Pad-to-lead list (lead, side, net, pad instance, pad cell,
+                                 bond pad)
+phy/                             PHY views of section 7, with the abstract GDS as the
+                                 stand-in that the analog team's GDS replaces
+===============================  ==========================================================
 
-Timing, IR drop and the design-rule checks are reported by the sign-off runs.
-No figure from them is given here until a routed database exists.
+Each model is written in an OpenROAD session of its own, which loads only
+the libraries and parasitics of its corner, so that a fast model cannot take
+the slow corner's delays. The SPEF files are the flow's OpenRCX extraction of
+the final database with the kit's rules, scaled as the sign-off scales its
+own (capacitance x 1.12 at the slow corner and x 0.88 at the fast one). The
+netlists leave out fill, taps, bond pads, corner cells and I/O filler but keep
+the antenna diodes, whose pins the SPEF holds. The power netlist has VDD,
+VSS, IOVDD and IOVSS as ports, while the PHY analog rails are internal nets,
+because they have no logic port. The timing models list the same four
+supply ports as input pins without arcs, as write_timing_model writes them.
+
+Note that the models' arcs count from the clock pin, so a design that reads
+them must propagate its clocks. With an ideal clock the timer takes the
+model's clock tree path off every arc. The constraints set propagated clocks
+only when the Tcl variable ``::clock_tree_built`` is 1, as the flow does
+after the clock tree.
+
+The target reads the views back once. OpenSTA times spi_mosi and spi_miso
+against each func-mode model, OpenROAD reads the chip's LEF with the
+technology LEF, and OpenSTA loads the final netlist with the slow SPEF and
+the func constraints. A read-back that cannot run fails the target. It is
+not a sign-off check.
+
+10. Open items and known weaknesses
+===================================
+
+The chip is not signed off. The whole sign-off of r14b ended with SIGNOFF
+OPEN: 19 checks passed, and every miss stands in signoff/pending. The open
+rows are listed below with their r14b figure and cause.
+
+================================  =====================================  ================================================
+Row                               r14b figure                            Cause
+================================  =====================================  ================================================
+slack (hold)                      -0.152, -0.127 and -0.099 ns at slow,  u_core/g_port[1].u_egress/mem_wdata[0] to its
+                                  typical and fast, both modes (up to    SRAM's A_DIN[0]: the SRAM asks 0.86 ns of hold
+                                  27 endpoints)                          and its register is clocked 0.27 ns before it by
+                                                                         another copy of the egress clock gate. The
+                                                                         repairs before routing saw no miss there
+antenna                           1 net, ratio 227.60 against 200 on     fanout_phy_hold_5_net at a clock gate's SCE pin,
+                                  Metal3                                 left after three rounds at global and two at
+                                                                         detailed routing
+parasitics                        16 lane nets extracted in part         No wire reaches the bond pad's pin, which the
+                                                                         kit's cells join to the pad pin inside the cells
+electrical                        16 lane pins at 200 ns slew,           The slew is the timer's value on the partly
+                                  u_phy1/rx0_d_o[3] at 216.6 fF          extracted lane nets. The PHY output load was
+                                  against 200 fF                         estimated lower by the repairs
+clocks                            Clock-pin slew 192.5 ps on 3 pins at   u_core/g_port[3].u_egress/start_q[1], beyond
+                                  typical against 150 ps                 the clock-slew buffers placed at the slow corner
+                                                                         with placement estimates
+drc                               9 density windows (AFil.g2 5,          The PHY outline and keep-out hold no fill
+                                  M2Fil.h 2, M3Fil.h 2)                  (section 8.1)
+gatesim, power, ir (tool)         Do not build on the final netlist      The sign-off's model of sg13g2_IOPadAnalog reads
+                                                                         'assign n = n' on an analog rail. The copy with
+                                                                         the analog pad pins open stands in: bench 24 of
+                                                                         24, 369.9 mW, IR drop 0.79%
+routing: top layer (tool)         23 signal nets counted above Metal5    The check counts the bond pads' TopMetal2 pin
+                                                                         shapes. No signal wire is drawn above Metal5
+check_place/scan_chain_heads      4 chain-head SCD pins unconstrained    scan_in has no clock in the func mode and is
+                                  in the func mode                       bounded by set_max_delay alone
+================================  =====================================  ================================================
+
+The hold miss also shows in the hand-off views, because the netlist with
+its slow SPEF reads -0.152 ns of hold, as the sign-off does. A hold step of
+the timing ECO on the routed database is the fix that follows. The kit's
+extra DRC rules were not run, because their general partition ran for over
+2 h 20 min on r10 without ending.
+
+The known weaknesses below were found by review, by the models, by the
+bench or by the hand-off, and were not changed.
+
+=====================================  ========================================  ==================================
+Weakness                               Cause                                     Shown by
+=====================================  ========================================  ==================================
+A table holds about 512 crossings per  An INSERTED way is never replaced before  Bench run test=table (set full of
+expiry window                          it expires, so that the returning copies  inserted entries), model run
+                                       of a crossing are removed                 messages_inserted_replaced
+A partner copy's lap is covered only   The partner's hit sets its seen bit       Derivation in the Lockyer-QBOX
+for round trips up to 2.5 ticks (853   without a new stamp. A longer lap can     specification, section 6 (design
+us at the reset AGE_TICK)              cross once more and is removed in the     review, finding M3), not modelled
+                                       far ring
+Two crossings that reach an egress in  Stated as the counter's outcome and not   Interface specification, section
+reset in the same cycle count one      changed                                   3.3
+cross_dropped
+Only DESC_DEPTH 4 is tested at the     The bench runs the built configuration    r14b sign-off bench
+chip level
+Six mutants survive the bench          Three change no output in the bench's     Run record "Bench: first mutant
+                                       modes (way SRAM read enable, a clock      runs", r14b sign-off mutants
+                                       gate's enable and scan enable). One is
+                                       a receive FIFO path that the core never
+                                       reaches, and two need one side of a
+                                       crossing FIFO reset alone
+The transmit outputs are not judged    A shift leaves scan state in the          Interface specification, section
+between a shift and the next reset     transmit units until rst_n                2.3, and section 6 above
+The models leave out timing between    Larger models ran past five minutes       Run record "Model runs of the
+frames, corrupt returns, a second                                                forwarding protocol", section 3
+QuadBox, buffer blocks and the stale
+drop
+Two sg13g2_buf_16 at the roots of the  Not analysed. Each drives a net           Hand-off read-back of r14b (run
+transmit clocks of ports 0 and 2       (clknet_0_u_core/g_port[N].u_tx/clk_tx)   record "Hand-off views of r14b")
+drive no load                          with no other pin
+=====================================  ========================================  ==================================
