@@ -292,3 +292,51 @@ that the window holds.
   widths and spaces of the fill.
 - lvs, the parasitic extraction and timing were not run with the new fill,
   which adds coupling to the wiring that the r11 SPEF does not hold.
+
+9. Fill in the PHY keep-out ring
+--------------------------------
+
+The keep-out of the Lockyer-QBOX specification bars cells and Metal1 to
+Metal4 from the 40 um ring around each PHY, so the ring now takes fill on
+the other layers. Activ and GatPoly keep 2 um from the PHY outline, because
+the PHY's own layout can place devices at its edge, and Metal5, TopMetal1
+and TopMetal2 keep their usual margin from it. Nothing is drawn inside the
+outline. The fill of 4956a97 with this change was run on r14b's
+6_final.gds (389 s on three threads), and the kit's density deck was run on
+the result with the sign-off's options (1458 s).
+
+The fill that each ring received is listed below, in um2 of a 90,400 um2
+ring.
+
+=========  =========  =========
+Layer      West ring  East ring
+=========  =========  =========
+Activ      52,077     52,161
+GatPoly    44,376     44,376
+Metal5     48,366     49,991
+TopMetal1  16,295     14,958
+TopMetal2  16,909     16,962
+=========  =========  =========
+
+The deck then left 4 items against 9. The windows that hold a PHY read as
+follows (percent, before and after; a KLayout measurement with the deck's
+layer definitions gave all nine of the deck's earlier figures exactly).
+
+=========================  ==============  ======  ======
+Window (um)                Activ           M2      M3
+=========================  ==============  ======  ======
+(0,1200)-(800,2000)        23.21 -> 28.29  26.70   39.75
+(400,1200)-(1200,2000)     21.67 -> 27.61  21.32   20.99
+(2000,1200)-(2800,2000)    22.92 -> 28.64  21.83   21.44
+(2400,1200)-(3200,2000)    23.60 -> 28.92  26.69   40.02
+(2440,1200)-(3240,2000)    23.37 -> 28.40  26.46   39.75
+=========================  ==============  ======  ======
+
+Global densities moved from 38.60 to 39.59% on Activ, 19.56 to 20.40% on
+GatPoly and 56.87 to 57.81% on Metal5 (maximum 60%). Metal2 and Metal3
+cannot change in the ring, so the r15 floorplan places each PHY keep-out
+across two windows instead (flow/macros.tcl). The kit's main deck was run
+on clips of each keep-out with 20 um around it (flat, one thread), before
+and after: the same markers in both, every one within 2 um of the clip
+edge where shapes are cut. The main deck on the whole chip, lvs and the
+extraction were not run on this GDS.
