@@ -58,11 +58,21 @@ check-analog:
 	ANALOG_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_analog_ir.tcl
 	openroad -python -no_init scripts/check_tm2_spacing.py $(FINAL_ODB)
 
+# Serial lanes from PHY pin to bond pad in the sealed GDS
+.PHONY: check-lanes check-routing-layers
+check-lanes:
+	$(PYTHON_EXE) scripts/check_lanes_gds.py $(SEALED_GDS)
+
+# No signal wiring on TopMetal1 or TopMetal2 of the final database
+check-routing-layers:
+	CHECK_ODB=$(FINAL_ODB) CHECK_ITEMS=routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=6_9_check_routing_layers
+
 # The project's own checks on the final layout. Every one runs, and the
 # target fails if any of them failed.
 own-checks:
 	@failed=0; \
-	for target in check-clock-tree check-analog scan-shift xcheck; do \
+	for target in check-clock-tree check-analog check-lanes check-routing-layers scan-shift xcheck; do \
 	  if $(MAKE) --no-print-directory $$target SCAN_ODB=$(FINAL_ODB); then \
 	    echo "own-checks: $$target PASS"; \
 	  else \

@@ -125,8 +125,36 @@ verdict "constrained endpoints" [expr {$unconstrained == 0 || ($unconstrained > 
 foreach endpoint [lrange $other_endpoints 0 40] {
   puts "      $endpoint"
 }
-verdict "scan chain heads" [expr {[llength $chain_heads] == 0}] \
-  "[llength $chain_heads] chain-head SCD pins fed by scan_in with no clocked path: $chain_heads"
+
+# In this mode scan_in carries no tester data (it is timed in shift mode only,
+# Lockyer-QBOX interface specification, section 2.2) and scan_en holds every
+# SCE pin low, so a chain head's SCD value is never captured. The SDC bounds
+# scan_in by set_max_delay and cuts its hold check. check_setup lists such an
+# unclocked path as unconstrained, so each head is held to that bound and to
+# SCE at 0 instead of a clocked check.
+set scan_ports [get_ports scan_in*]
+set heads [lsearch -all -inline -glob \
+  [lmap pin [get_fanout -from $scan_ports -endpoints_only -flat] {get_full_name $pin}] */SCD]
+set head_faults {}
+foreach head $heads {
+  set pin [get_pins $head]
+  set ends [find_timing_paths -to $pin -path_delay max]
+  if { [llength $ends] == 0 || ![[lindex $ends 0] is_path_delay] } {
+    lappend head_faults "$head not bounded by set_max_delay"
+  } elseif { ![string match scan_in* [get_full_name [get_property [lindex $ends 0] startpoint]]] } {
+    lappend head_faults "$head bounded from [get_full_name [get_property [lindex $ends 0] startpoint]]"
+  }
+  set enable [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SCE"]
+  set level [expr {[llength $enable] == 1 ? [sta::pin_sim_logic_value $enable] : "none"}]
+  if { $level != "0" } {
+    lappend head_faults "$head with SCE at $level"
+  }
+}
+verdict "scan chain heads" [expr {[llength $heads] == [llength $scan_ports] && [llength $head_faults] == 0}] \
+  "[llength $heads] SCD pins fed by [llength $scan_ports] scan_in ports, [llength $head_faults] faults of bound or SCE"
+foreach fault $head_faults {
+  puts "      $fault"
+}
 
 # The functional SDC bounds the scan data pins in place of a clocked check,
 # which holds only while every scan flop's SCE comes from scan_en through

@@ -86,6 +86,82 @@ proc pin_edge { inst boxes } {
   return spread
 }
 
+proc finish {} {
+  if { [llength $::failures] > 0 } {
+    puts "check_floorplan: [llength $::failures] failed: $::failures"
+    exit 1
+  }
+  puts "check_floorplan: all passed"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Signals on Metal2-Metal5, TopMetal1 and TopMetal2 for power only. Wires,
+# vias and special wires of every signal net are read. Pins are not, because
+# the chip ports lie on the kit's bond pads, which carry them on TopMetal2.
+set low  $::env(MIN_ROUTING_LAYER)
+set high $::env(MAX_ROUTING_LAYER)
+set power_layers {TopMetal1 TopMetal2}
+set decoder [odb::dbWireDecoder]
+set signal_high {}
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set layers {}
+  if { [$net getWire] != "NULL" } {
+    incr routed
+    $decoder begin [$net getWire]
+    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      lappend layers [[$decoder getLayer] getName]
+      if { $opcode == $odb::dbWireDecoder_VIA } {
+        lappend layers [[[$decoder getVia] getTopLayer] getName]
+      } elseif { $opcode == $odb::dbWireDecoder_TECH_VIA } {
+        lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        lappend layers [[$box getTechLayer] getName]
+      } elseif { [$box getTechVia] != "NULL" } {
+        lappend layers [[[$box getTechVia] getTopLayer] getName]
+      } else {
+        lappend layers [[[$box getBlockVia] getTopLayer] getName]
+      }
+    }
+  }
+  set above {}
+  foreach layer [lsort -unique $layers] {
+    if { $layer in $power_layers } {
+      lappend above $layer
+    }
+  }
+  if { [llength $above] > 0 } {
+    lappend signal_high "[$net getName] on [join $above {, }]"
+  }
+}
+# A final database without wiring is the wrong input
+set final_only [expr {[info exists ::env(CHECK_ITEMS)] && $::env(CHECK_ITEMS) eq "routing"}]
+verdict "routing layers" [expr {$low == "Metal2" && $high == "Metal5" && ($routed > 0 || !$final_only)
+                                 && [llength $signal_high] == 0}] \
+  "signal layers $low-$high (planned Metal2-Metal5), $routed nets with wiring, [llength $signal_high] signal nets on TopMetal"
+foreach net [lrange $signal_high 0 20] {
+  puts "      $net"
+}
+
+# The final database is checked for its routing layers alone
+# (CHECK_ITEMS=routing), because the placement targets below do not apply
+# once fill and the timing repairs are in.
+if { $final_only } {
+  finish
+}
+
 set core_box [box_list $core]
 set core_cx  [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_cy  [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -308,30 +384,6 @@ foreach pin [lrange $blocked 0 10] {
 }
 
 # ----------------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------------
-
-# Signals on Metal2-Metal5, TopMetal1 and TopMetal2 for power only
-set low  $::env(MIN_ROUTING_LAYER)
-set high $::env(MAX_ROUTING_LAYER)
-set decoder [odb::dbWireDecoder]
-set signal_high {}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
-    continue
-  }
-  $decoder begin [$net getWire]
-  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
-    if { [[$decoder getLayer] getName] in {TopMetal1 TopMetal2} } {
-      lappend signal_high [$net getName]
-      break
-    }
-  }
-}
-verdict "routing layers" [expr {$low == "Metal2" && $high == "Metal5" && [llength $signal_high] == 0}] \
-  "signal layers $low-$high (planned Metal2-Metal5), [llength $signal_high] signal nets on TopMetal"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -459,8 +511,4 @@ foreach fault [lrange $chain_faults 0 10] {
 # Verdict
 # ----------------------------------------------------------------------------
 
-if { [llength $::failures] > 0 } {
-  puts "check_floorplan: [llength $::failures] failed: $::failures"
-  exit 1
-}
-puts "check_floorplan: all passed"
+finish
