@@ -97,8 +97,9 @@ script. Entries marked "planned" do not exist yet.
      - High
      - Each way SRAM stands at least 80 um clear of the keep-out, with its DQ
        registers in that channel.
-     - ``scripts/check_floorplan.tcl`` (SRAM pin access in CI); detailed-route
-       pin access on the routed database, planned
+     - ``scripts/check_floorplan.tcl`` (SRAM pin access in CI); on r14b the
+       detailed router ended with no violation and the sign-off's lvs passed
+       all 25 items, every way SRAM pin joined (run record r14)
    * - R8
      - sg13g2_IOPadOut30mA allows 2.63 pF at the slow corner, and its
        transition at 10 pF is about 2.5 ns, so slew and capacitance fail on
@@ -108,7 +109,8 @@ script. Entries marked "planned" do not exist yet.
        the range of its delay tables, which cover 10 pF, with the reason
        written beside it.
      - Sign-off electrical and timing checks at every corner with 10 pF on
-       every output, planned on the routed database
+       every output: on r14b no output pad pin is among the electrical misses
+       and setup passed in both modes at every corner (run record r14)
    * - R9
      - An untouched entry stamped at tick 0 looks one tick old at tick 17.
        In a set with one stale and one live INSERTED way the live one is

@@ -132,12 +132,12 @@ Other targets:
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
-| `make eco BUILD=...` | timing ECO on a routed database (flow/eco.tcl), shift then func; by hand, not in the chain |
+| `make eco` | hold ECO on the routed database (flow/eco.tcl), shift then func mode, against OpenRCX parasitics at three corners; in the chain of `make finish` |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
-| `make handoff` | hand-off set in build/handoff: sealed GDS, final netlist, DEF, SPEF, SDC, PHY views, SHA-256 manifest |
+| `make handoff` | hand-off set in build/handoff: sealed GDS, DEF, LEF abstract, Liberty models of both modes at three corners, netlists, SPEF per corner, one SDC per mode, PHY views, pad-to-lead list with its check, SHA-256 manifest, read-back (`make handoff-files FLOW_RESULTS=...` on an existing result) |
 | `make signoff-pads-open` | the sign-off's gatesim, power and ir on a copy of the final database with the analog supply pad pins open (scripts/open_analog_pads.tcl) |
-| `make own-checks` | clock tree, analog drop and density, TopMetal2 spacing, scan shift, four-state check |
-| `make signoff` | everything from a clean checkout to the sealed GDS, then the whole sign-off, `signoff-pads-open` and the own checks (hours) |
+| `make own-checks` | clock tree, analog drop and density, TopMetal2 spacing, lanes in the sealed GDS (`check-lanes`), no signal wiring on TopMetal1 or TopMetal2 (`check-routing-layers`), scan shift, four-state check |
+| `make signoff` | everything from a clean checkout to the sealed GDS, the hold ECO included, then the whole sign-off with `--record`, `signoff-pads-open` and the own checks side by side, each with its log in the build folder (hours) |
 | `make model` | Murphi model runs (outside CI; needs the Debian package rumur) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
