@@ -63,11 +63,14 @@ route: cts
 # newer) and writes 5_2_route.odb back, so the finish stage starts again
 # from the fill cells. Its design and setup repair (QBOX_ECO_KIND = full)
 # routed worse than it started on r12 and r13 and is not in the chain.
+# With a 0.05 ns margin, the shift step on r14b's routed database repaired
+# -0.152 ns to +0.050 ns (98 buffers) and read -0.01 ns at the slow corner
+# once routed, so the margin is 0.1 ns.
 ECO_STAMP   := $(FLOW_RESULTS)/5_4_eco.done
 ECO_CORNERS := slow typ fast
 ECO_KIND    ?= hold
 ECO_ORFS     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(ECO_CORNERS)" \
-                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.05
+                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.1
 
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
