@@ -111,9 +111,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 
 # Hold, then setup again. Legalizing the hold buffers of the first round
 # moved setup from -0.14 to -0.74 ns on the r07 placement, so a second
-# round follows the legalization.
+# round follows the legalization. These rounds repair setup as well, and on
+# r15, with an endpoint left at -0.84 ns, they strung 45 rebuffer cells into
+# one path (-3.64 ns), so the chains are removed after them too (r16: 131
+# cells, -0.73 ns).
 foreach round {1 2} {
   repair_timing_helper -skip_buffer_removal
+  ::remove_rebuffer_chains "post_cts: hold round $round"
   detailed_placement
   estimate_parasitics -placement
   puts "post_cts: round $round"

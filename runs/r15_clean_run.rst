@@ -74,10 +74,17 @@ leaves are split by count alone again (no 100 um limit), and the rebuffer
 chains are removed after each hold round as after each setup round. Its
 first setup round ended at -0.75 ns (TNS -68.1) against r15's -0.84 ns
 (TNS -99.5), so the leaf limit is not what took
-r15 from r14's -0.05 ns. What remains different from r14 is the placement,
-which moved with the PHYs (180 um north) and the capture cells, and the
-gate-copy grouping around the SRAMs, which changes which registers share a
-copy. Those were not separated further in this session.
+r15 from r14's -0.05 ns. The chain removal after the hold rounds did its
+part: the first hold round removed 131 chained cells, and the tree step
+ended at -0.73 ns (TNS -90.9 ns) with hold at +0.10 ns, where r15 ended at
+-3.64 ns. Global routing then read -5.09 ns (TNS -1714 ns) before its
+repair, 4.4 ns below the tree's placement estimate, where r14b lost
+1.56 ns between the same two points. r16 was stopped in that repair's
+design step. What remains different from r14 is the placement, which moved
+with the PHYs (180 um north) and the capture cells, and the gate-copy
+grouping around the SRAMs, which changes which registers share a copy. The
+global-route paths of r16 were not read, and those causes were not
+separated further.
 
 4. Not done
 -----------

@@ -14,3 +14,5 @@ r12,eco,5_2_route+eco,2520,-1.447,-323.55,-0.03,0,0,,,,80858,timing ECO (flow/ec
 r13,eco,5_2_route+eco,2520,-0.51,-157.45,0.01,0,0,,,,80858,func step of the timing ECO on the r11 routed database with placement estimates for its new nets: worst slack better by 0.35 ns and TNS worse by 22 ns (ECO figures from OpenRCX; no sign-off); see runs/r11_route.rst section 8
 r14,global_route,5_1_grt (stopped),2520,-0.057,-0.3,-0.25,0,,,,,80858,from the r10 placement with the flow of 6c569f1: corner-scaled wire capacitance (slow 1.20; fast 0.88) and flow-only limits in the repairs; tx_clk_i on the launching registers' leaf; tree repair +0.08 ns setup and +0.10 ns hold (estimate); ORFS's repair at global route stopped in its hold step (ten buffers in an hour); see runs/r14_route.rst
 r14b,full,6_final,2520,0.068,0,-0.152,0,0,,,56.9,80858,r14's tree database with the global-route repair of flow/grt_repair.tcl (55a6d3d) and the final-stage hook of 1b3bb5a (analog supply pad pins joined); router 0 violations; 1 antenna net (ratio 227.60); sign-off setup met in both modes at every corner; hold -0.152 ns at the egress SRAM data pins; see runs/r14_route.rst
+r15,full (stopped),5_1_grt (stopped),2520,-5.30,-3116,-0.01,,,,,,80858,make signoff on a clean clone of eeba3d9 (closure fixes; PHY keep-outs across two density windows; capture cells beside the PHYs; SRAM and feeders on one gate copy; enable trees; 100 um gated leaves; hold ECO in the chain): placed WNS -0.11; tree -0.84 after its setup rounds and -3.64 after its hold rounds (45-cell rebuffer chains); stopped at the global-route repair at -5.30 (global-route estimate); see runs/r15_clean_run.rst
+r16,global_route,5_1_grt (stopped),2520,-5.09,-1714,-0.05,,,,,,80858,tree and global route on r15's placement with gated leaves split by count alone and rebuffer chains removed after the hold rounds: tree -0.75 after setup round 1 and -0.73 at its end (r15 -3.64); global route -5.09 before its repair; see runs/r15_clean_run.rst
