@@ -16,3 +16,4 @@ r14,global_route,5_1_grt (stopped),2520,-0.057,-0.3,-0.25,0,,,,,80858,from the r
 r14b,full,6_final,2520,0.068,0,-0.152,0,0,,,56.9,80858,r14's tree database with the global-route repair of flow/grt_repair.tcl (55a6d3d) and the final-stage hook of 1b3bb5a (analog supply pad pins joined); router 0 violations; 1 antenna net (ratio 227.60); sign-off setup met in both modes at every corner; hold -0.152 ns at the egress SRAM data pins; see runs/r14_route.rst
 r15,full (stopped),5_1_grt (stopped),2520,-5.30,-3116,-0.01,,,,,,80858,make signoff on a clean clone of eeba3d9 (closure fixes; PHY keep-outs across two density windows; capture cells beside the PHYs; SRAM and feeders on one gate copy; enable trees; 100 um gated leaves; hold ECO in the chain): placed WNS -0.11; tree -0.84 after its setup rounds and -3.64 after its hold rounds (45-cell rebuffer chains); stopped at the global-route repair at -5.30 (global-route estimate); see runs/r15_clean_run.rst
 r16,global_route,5_1_grt (stopped),2520,-5.09,-1714,-0.05,,,,,,80858,tree and global route on r15's placement with gated leaves split by count alone and rebuffer chains removed after the hold rounds: tree -0.75 after setup round 1 and -0.73 at its end (r15 -3.64); global route -5.09 before its repair; see runs/r15_clean_run.rst
+r14c,eco,6_final (sealed),2520,0.079,0,-0.0018,0,,,,57.0,80858,r14b's routed database after the hold ECO (flow/eco.tcl of 1aeb1d4: shift 115 cells at 0.05 ns margin; func 6 clock-slew and 26 hold buffers at 0.1 ns) and the keep-out ring fill of eeba3d9; router 0 violations; 0 antenna nets; hold met at slow and typical, -0.0018 ns at fast (1 endpoint); clock-pin slew 167.7 ps on 2 pins; whole sign-off killed by OOM in drc and lvs; see runs/r14c_eco.rst

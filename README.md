@@ -7,109 +7,109 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r14b](runs/qbox_chip_route.png)
+![Sealed GDS of qbox_chip, run r14c](runs/qbox_chip_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the latest
-measured figure, the run that made it and the commit of its inputs. Run r14b is the fourth full pass: from the r10
-placement (the RTL of 0d5daed, the frozen RTL with the analog supply pads' logic ports removed) through the clock
-tree and repairs of 6c569f1 (r14) and the global-route repair hook of 55a6d3d, with the final-stage hook of 1b3bb5a
-and the GDS fill of 4956a97, to the sealed, filled GDS; then the whole sign-off with `--record`
-(build/signoff_r14b), the sign-off's gatesim, power and ir on the copy with the analog supply pad pins open
-(`make signoff-pads-open`) and the project's own checks (runs/r14_route.rst). Figures not measured again on r14b
-name r11, the previous full pass (runs/r11_route.rst). The chip is one flat level, so its flat timing is the
-sign-off's own timing of that level.
+measured figure, the run that made it and the commit of its inputs. Run r14c is r14b's routed database (the r10
+placement of the RTL of 0d5daed, the tree of 6c569f1 and the global-route repair of 55a6d3d) after the hold ECO of
+flow/eco.tcl (1aeb1d4, shift then func mode), finished with the flow of ed2eac9 and sealed and filled with the
+keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). Its whole sign-off was killed by the kernel's OOM killer in drc
+and lvs, after every other check except rtl had reported, so those two were started again on their own and rtl
+comes from the release run on the same database (runs/r14c_signoff_excerpt.txt). r14c is not a clean run: the
+clean `make signoff` of eeba3d9 (r15) was stopped at global route (runs/r15_clean_run.rst). Figures not measured
+on r14c name their run. The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.068 ns, met (func; shift +1.184 ns) | r14b, 55a6d3d |
-| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns) | r10 placement, 0d5daed |
-| Hold, slow, typical and fast corners, func | >= 0 | -0.152, -0.127 and -0.099 ns (2, 6 and 14 endpoints); not met | r14b, 55a6d3d |
-| Hold, shift mode | >= 0 | -0.152, -0.127 and -0.099 ns (9, 10 and 27 endpoints); not met; recovery met | r14b, 55a6d3d |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r14b, 6c569f1 |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.079 ns, met in both modes at every corner (func slow; r14b +0.068) | r14c, 1aeb1d4 |
+| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns); r15's floorplan -0.11 ns (TNS -3.14 ns) | r10 placement, 0d5daed; r15, eeba3d9 |
+| Hold, slow, typical and fast corners, func | >= 0 | +0.068 and +0.017 ns at the slow and typical corners; -0.0018 ns at the fast corner (1 endpoint); not met (r14b -0.152, -0.127, -0.099) | r14c, 1aeb1d4 |
+| Hold, shift mode | >= 0 | +0.068 and +0.017 ns; -0.0018 ns at the fast corner (1 endpoint); not met; recovery met | r14c, 1aeb1d4 |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r14c, 6c569f1 |
 | Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r14b sign-off bench |
 | Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r14b sign-off bench |
-| Starting utilization | 53% | 53.0% after placement; 56.9% final | r08, r14b |
-| Static IR drop, core rails | <= 3% | 0.79% on VDD, 0.74% on VSS, at 369.9 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | r14b, 1b3bb5a |
-| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r14b, 6c569f1 |
+| Starting utilization | 53% | 53.0% after placement; 57.0% final | r08, r14c |
+| Static IR drop, core rails | <= 3% | 0.79% on VDD, 0.75% on VSS, at 370.0 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | r14c, ed2eac9 |
+| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r14c, 6c569f1 |
+| Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | r14c |
 | Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,858 logic cells without ABC buffers, 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | r08, ccf5119 |
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of r14b, with `--record` (build/signoff_r14b), ended with
-**SIGNOFF OPEN** (75 minutes): 19 checks passed and every miss stands in signoff/pending with its r14b figure. Setup is met in both modes at every corner, where r11 missed it by 0.861 ns. The run wrote
-runs/signoff.csv, the figures that later runs' record check holds them to (generated by `signoff run --record`,
-committed as written). Passed: lock, design, size, placement, bench, structure, coverage, grid, crossings, macros, corners, exceptions, sdc, constrained, mutants, equiv, rtl, lvs and goals. Open: slack (hold), antenna, parasitics, electrical, clocks, drc and the 'tool:' rows of gatesim, power, ir and routing (see below). The RTL was frozen at ccf5119; the one change since (0d5daed)
-removes the analog supply pads' logic ports, as the r09 sign-off called for. The die outline that the frozen
-synthesis gives is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+The design is **not signed off**. No run has given SIGNOFF PASS, and the whole sign-off of the best database, r14c,
+did not complete: the kernel's OOM killer stopped it after 57 minutes, while its drc and lvs ran beside a release
+run on the same database. Every other check except rtl had reported by then: lock, design, size, placement, bench,
+structure, coverage, crossings, grid, corners, macros, equiv, exceptions, sdc, constrained and mutants passed;
+antenna failed only on its pending row, since no net is left over the ratio (the row is removed); slack, clocks,
+electrical, parasitics, routing, gatesim, power and ir are open on the rows of signoff/pending. drc and lvs were
+started again on their own (build/signoff_r14c_layout), and the release run, stopped for memory, passed rtl. No
+`--record` was written from r14c, so runs/signoff.csv still holds r14b's figures. The RTL was frozen at ccf5119;
+the one change since (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um
+with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
-- Specification, interface and integration documents in doc/, with the design review table.
+- Specification, interface and integration documents in doc/, with the design review table; a release note for
+  release 1.0 (doc/release.rst), whose release run has not completed.
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
-- Placement within 1% of the period with scan, clock gates and OCV in (r08 to r10).
-- Setup after routing in both modes at every corner (r14b: +0.068 ns at the slow corner, func). The repairs after
-  the tree and at global route time the slow corner with 1.20 times the platform's wire capacitance and the fast
-  corner with 0.88 times (flow/parasitics.tcl): on r11's routed chip the placement estimate had read -0.03 ns where
-  the sign-off read -0.861 ns. Each PHY's tx_clk_i hangs on a leaf of its launching registers' tree (on r11 it was
-  clocked 1.6 ns before them), and the repair at global route is the project's own hook (flow/grt_repair.tcl),
-  setup before hold.
+- Setup after routing in both modes at every corner (r14c +0.079 ns at the slow corner, func; r11 -0.861 ns).
+- Hold after routing at the slow and typical corners in both modes (r14c), by the hold ECO on the routed database
+  (flow/eco.tcl, now in the chain of `make`): the shift step repaired the egress SRAM data paths of both modes
+  from -0.152 ns with 115 cells and routed clean, the func step added 6 clock-slew and 26 hold buffers.
+- Antenna: no net over the ratio on r14c (r14b: fanout_phy_hold_5_net at 227.6 on Metal3).
+- Density: the ring between each PHY and its keep-out edge carries Activ, GatPoly, Metal5, TopMetal1 and
+  TopMetal2 fill, which the keep-out does not bar; on r14b's GDS the 5 AFil.g2 items went and 4 of 9 density items
+  were left (runs/gds_finish.rst, section 9).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
-  below the taps; insertion 1.971 ns against 3.0 ns; shift-mode port skew 1.09 ns against 1.2 ns with three delay
-  cells on the receive and SPI scan legs (runs/r07_clock_tree.rst, runs/r14_route.rst).
-- Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn from the PHY pins
-  to their pads and routed, fill cells without decaps, the kit's seal ring, metal and front-end fill outside the
-  PHY keep-outs (gap fill between routed wires, runs/gds_finish.rst), and the sealed GDS. The kit's main DRC deck (front end, back end, wells) found nothing on r14b.
-- The final netlist keeps the analog supply pads' pad and bond-pad pins on the PHY rails, as the straps draw them.
-  The sign-off's lvs passed all 25 items on r14b, and routing found no short or open.
-- Every clock-domain crossing of both modes listed under [[crossing]] (crossings passes); the final netlist is
-  equal to the synthesized one (equiv) and to the RTL (rtl).
-- The final netlist's bench (24 items), power (369.9 mW) and core IR drop (0.79%), by the sign-off on a copy of the
-  final database with the analog supply pad pins open (`make signoff-pads-open`, r14b); see the 'tool:' rows below.
+  below the taps; insertion 1.971 ns against 3.0 ns; shift-mode port skew within 1.2 ns.
+- Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn and routed, the
+  kit's seal ring and the own fill (runs/gds_finish.rst); on r14b the kit's main DRC deck found nothing and lvs
+  passed all 25 items.
+- The 16 lanes in the sealed GDS, each continuous from its PHY pin to one bond pad (`make check-lanes`), and no
+  signal wiring on TopMetal1 or TopMetal2 (`make check-routing-layers`), both in `make own-checks`, each shown
+  failing on a broken copy (runs/closure_checks.rst).
+- The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
+  the placement check now asks for, with its reason (runs/closure_checks.rst).
+- The final netlist's bench (24 items), power (370.0 mW) and core IR drop (0.79%), by the sign-off on a copy with
+  the analog supply pad pins open (`make signoff-pads-open`, r14c); see the 'tool:' rows below.
 - PHY analog straps on TopMetal2 from their own pads, with the project's drop, current-density and TopMetal2
-  spacing checks (runs/analog_supply.rst).
-- The project's own checks, all passing on r14b: clock tree, analog drop and density, TopMetal2 spacing and shorts,
-  scan shift through all four chains (28 lockup latches) and the four-state reset simulation. `make own-checks`
-  runs them.
-- A hand-off set (`make handoff`): sealed GDS, final netlist, DEF and SPEF, both modes' constraints and the PHY
-  views, with a SHA-256 manifest.
+  spacing checks (runs/analog_supply.rst); the own checks pass on r14c.
+- Hand-off views (`make handoff`), built from r14c: sealed GDS, DEF, LEF abstract, Liberty models of both modes at
+  three corners, netlists, SPEF, SDC, PHY views, pad-to-lead list held to the lead table, manifest, read-back
+  (runs/handoff_checks.rst).
 
 Open (each stands in signoff/pending with its figure):
 
-- Hold after routing on r14b: -0.152, -0.127 and -0.099 ns at the slow, typical and fast corners in both modes (up
-  to 27 endpoints), the worst at the egress SRAM data pins, where the SRAM asks 0.86 ns of hold at the slow corner
-  and its register is clocked 0.27 ns before it by another copy of the egress clock gate. The estimates before
-  routing saw no miss there. A hold step of the timing ECO on the routed database is the fix that follows; the ECO
-  (flow/eco.tcl, `make eco`, not in the chain of `make`) worked for shift-mode hold on r11 (r12) and is not yet
-  used (runs/r11_route.rst, sections 7 and 8).
-- One antenna net (fanout_phy_hold_5_net, ratio 227.60 against 200 on Metal3, r14b; 200.43 on r11).
-- The 16 lanes are extracted in part: no wire reaches the bond pad's pin on each lane net, which the kit's cells
-  join to the pad pin inside the cells; the lane pins then read 200 ns of slew (electrical).
-- Electrical on r14b: besides the lane pins, u_phy1/rx0_d_o[3] drives 216.6 fF against the PHY Liberty's 200 fF.
-  The 83 capacitance and 188 slew misses of r11 are gone.
-- Clocks on r14b: clock-pin slew 192.5 ps at typical on 3 pins against 150 ps (r11: 315 ps on nine).
-- drc on r14b: 9 density items (AFil.g2 5, M2Fil.h 2, M3Fil.h 2; 68 on r11 with the earlier grid fill), all in
-  800 um windows that hold a PHY keep-out. The PHY area and its keep-out take half of each such window and hold no
-  fill; cut into pieces at the kit's fill limits, the rest of the window reaches at most 23.3 to 24.5% on Metal2
-  and Metal3 against 25% (r11 GDS, runs/gds_finish.rst), so the analog team's GDS must carry fill inside the PHY
-  outline (doc/integration.rst, section 4). The kit's extra rules are left out (decks.extra_rules = false, as the
-  release bar does for over 10,000 cells): their general partition ran flat on one thread for over 2 h 20 min on
-  r10 without ending.
-- 'tool:' rows: the sign-off builds its gate-level model of sg13g2_IOPadAnalog from the kit's Liberty function of
-  its pad pin, and on each analog rail, which is no port, that reads 'assign n = n', so the final netlist's
-  gatesim, power and ir do not build; `make signoff-pads-open` stands in. routing counts the 23 signal ports on the
-  bond pads' TopMetal2 as nets above Metal5 (tried again with sign-off 1.6d: the same), while the floorplan check
-  found no signal wire on TopMetal1 or TopMetal2 on the r09 and r10 final databases.
-- The chain-head SCD pins fed by scan_in have no clocked path in the func mode (check_place/scan_chain_heads).
+- `make signoff` from a clean checkout: r15 (eeba3d9) was stopped at global route at -5.30 ns. Its tree step
+  ended at -0.84 ns where r14's had +0.03 ns, and its hold rounds then strung 45-cell rebuffer chains (-3.64 ns);
+  the chains are now removed after those rounds too (r16: -0.73 ns at the tree's end), but global route read
+  -5.09 ns on r16 and the cause on r15's floorplan was not found (runs/r15_clean_run.rst).
+- Hold at the fast corner: one endpoint, u_core/g_ring[0].u_table/age_now[2] to u_core/g_port[1].u_egress/age_q[2],
+  misses by 0.0018 ns in both modes on r14c; the ECO's own extraction read it 0.02 ns better.
+- Clock-pin slew at typical: 167.7 ps on 2 pins of u_core/g_port[1].u_egress (limit 150 ps; r14b 192.5 ps on 3);
+  at the slow corner the worst clock pins read 287.1 ps, an SRAM clock pin the worst (scripts/clock_pin_slew.tcl).
+- Electrical: u_phy1/rx0_d_o[3] drives 216.6 fF against 200 fF on r14c's (r10's) placement; the flow now places
+  the receive capture cells beside the PHY pins, which no routed database has yet.
+- drc: 4 density items (M2Fil.h and M3Fil.h in the two windows that hold most of a PHY) on r14b's GDS with the
+  ring fill; the PHY's own GDS must carry about 9.4% Metal2 and 10.2% Metal3 (doc/integration.rst, section 8.1);
+  r14c's drc had not completed at this landing.
+- 'tool:' rows: the sign-off builds its gate-level model of sg13g2_IOPadAnalog from the kit's Liberty function
+  "(pad)", which reads 'assign n = n' on each analog rail, so the final netlist's gatesim, power and ir do not
+  build (`make signoff-pads-open` stands in); routing's top_layer counts the 23 signal ports on the bond pads'
+  TopMetal2 (`make check-routing-layers` stands in); the 16 lane nets are extracted only in part because their
+  bond-pad pin is joined inside the kit's cells, so the lane pins read 200 ns of slew (`make check-lanes` stands in).
+- The release run (`signoff run --release`) did not complete (runs/r14c_release_excerpt.txt).
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
   same cycle count one drop; the chip bench tests the built DESC_DEPTH (4) only; six mutants survive
   (runs/bench_mutants.rst); between a test-mode shift and the following reset the bench does not judge the
-  transmit outputs, which carry scan state (doc/interface.rst, section 2.3).
+  transmit outputs, which carry scan state (doc/interface.rst, section 2.3); two root buffers of the transmit trees
+  (clkbuf_0 of g_port[0] and g_port[2]) drive no load once tx_clk_i moves to a leaf.
 
 ## Building and testing
 
@@ -122,9 +122,11 @@ simulation (`make xcheck`), the flow through placement without the setup repair 
 its checks, `signoff run --early` on the placed database, the floorplan check (`make check-floorplan`) and the scan
 shift simulation. It passed on a clean clone of 1b3bb5a in 30 minutes (function group 6.9, placement 16.5, early
 run 3.4, scan shift 2.7), run with 4 flow threads at low priority beside a flow run and two sign-off runs on the
-15-core machine; with the machine to itself and 8 threads it took 28 minutes (7eb1c81). It passed again on a clean clone of 5a6f7dc
-in 30 minutes beside the r14b sign-off; later commits change only documents, run records, runs/signoff.csv and
-signoff/pending.
+15-core machine; with the machine to itself and 8 threads it took 28 minutes (7eb1c81). It passed again on a clean clone of 2474db1
+(which added the lane and routing-layer checks and changed the placement check's scan-chain-head item) in 31
+minutes (function group 6.7, placement 18.6, early run 3.0, scan shift 2.3) beside a flow run and a timing ECO;
+later commits change the tree repair (post_cts.tcl), the ECO's margin in flow/flow.mk, signoff/pending, documents
+and run records, none of which CI runs.
 
 Other targets:
 
