@@ -14,8 +14,10 @@ floorplan, clocking and lead table in the Lockyer-QBOX specification,
 sections 8 to 12.
 
 The hand-off views are built by ``make handoff`` from the final routed
-database (section 9). The figures in this document come from run r14b, the
-best routed database so far. It is not signed off, and its open items are
+database (section 9). The figures of sections 2 to 9 come from run r14b and
+those of section 10 from run r14c, r14b's routed database after the hold
+ECO, which is the best routed database so far and from which the current
+hand-off set was built. Neither is signed off, and the open items are
 listed in section 10.
 
 2. Package and leads
@@ -430,46 +432,58 @@ not a sign-off check.
 10. Open items and known weaknesses
 ===================================
 
-The chip is not signed off. The whole sign-off of r14b ended with SIGNOFF
-OPEN: 19 checks passed, and every miss stands in signoff/pending. The open
-rows are listed below with their r14b figure and cause.
+The chip is not signed off. The figures of this section are those of run
+r14c, the routed database of r14b after the hold ECO, finished again and
+sealed with the keep-out ring fill. Its whole sign-off was killed by the
+kernel's OOM killer in drc and lvs, and the release run on the same
+results was stopped for memory in its drc and lvs, so neither gave a
+verdict. Every miss stands in signoff/pending. The open rows are listed
+below with their r14c figure and cause.
 
 ================================  =====================================  ================================================
-Row                               r14b figure                            Cause
+Row                               r14c figure                            Cause
 ================================  =====================================  ================================================
-slack (hold)                      -0.152, -0.127 and -0.099 ns at slow,  u_core/g_port[1].u_egress/mem_wdata[0] to its
-                                  typical and fast, both modes (up to    SRAM's A_DIN[0]: the SRAM asks 0.86 ns of hold
-                                  27 endpoints)                          and its register is clocked 0.27 ns before it by
-                                                                         another copy of the egress clock gate. The
-                                                                         repairs before routing saw no miss there
-antenna                           1 net, ratio 227.60 against 200 on     fanout_phy_hold_5_net at a clock gate's SCE pin,
-                                  Metal3                                 left after three rounds at global and two at
-                                                                         detailed routing
-parasitics                        16 lane nets extracted in part         No wire reaches the bond pad's pin, which the
+slack (hold)                      -0.0018 ns at the fast corner, 1       u_core/g_ring[0].u_table/age_now[2] to
+                                  endpoint in both modes. Met at slow    u_core/g_port[1].u_egress/age_q[2], whose clock
+                                  (+0.068 ns) and typical (+0.017 ns),   the ECO delayed with a clock-slew buffer. The
+                                  setup met at every corner              ECO's own extraction read it 0.02 ns better
+parasitics (tool)                 16 lane nets extracted in part         No wire reaches the bond pad's pin, which the
                                                                          kit's cells join to the pad pin inside the cells
 electrical                        16 lane pins at 200 ns slew,           The slew is the timer's value on the partly
-                                  u_phy1/rx0_d_o[3] at 216.6 fF          extracted lane nets. The PHY output load was
-                                  against 200 fF                         estimated lower by the repairs
-clocks                            Clock-pin slew 192.5 ps on 3 pins at   u_core/g_port[3].u_egress/start_q[1], beyond
-                                  typical against 150 ps                 the clock-slew buffers placed at the slow corner
-                                                                         with placement estimates
-drc                               9 density windows (AFil.g2 5,          The PHY outline and keep-out hold no fill
-                                  M2Fil.h 2, M3Fil.h 2)                  (section 8.1)
+                                  u_phy1/rx0_d_o[3] at 216.6 fF          extracted lane nets. The capture register of
+                                  against 200 fF                         rx0_d_o[3] is about 510 um from the pin on r10's
+                                                                         placement
+clocks                            Clock-pin slew 167.73 ps at typical    u_core/g_port[1].u_egress/age_q[0] and age_q[2],
+                                  on 2 pins against 150 ps               behind the clock-slew buffer that the ECO placed
+                                                                         on their leaf
+drc                               r14c not complete. On r14b's GDS with  The PHY outline and keep-out hold no fill
+                                  the ring fill, 4 density items         (section 8.1)
+                                  (M2Fil.h, M3Fil.h)
 gatesim, power, ir (tool)         Do not build on the final netlist      The sign-off's model of sg13g2_IOPadAnalog reads
                                                                          'assign n = n' on an analog rail. The copy with
                                                                          the analog pad pins open stands in: bench 24 of
-                                                                         24, 369.9 mW, IR drop 0.79%
+                                                                         24, 370.0 mW, IR drop 0.79% VDD and 0.75% VSS
 routing: top layer (tool)         23 signal nets counted above Metal5    The check counts the bond pads' TopMetal2 pin
                                                                          shapes. No signal wire is drawn above Metal5
-check_place/scan_chain_heads      4 chain-head SCD pins unconstrained    scan_in has no clock in the func mode and is
-                                  in the func mode                       bounded by set_max_delay alone
 ================================  =====================================  ================================================
 
-The hold miss also shows in the hand-off views, because the netlist with
-its slow SPEF reads -0.152 ns of hold, as the sign-off does. A hold step of
-the timing ECO on the routed database is the fix that follows. The kit's
-extra DRC rules were not run, because their general partition ran for over
-2 h 20 min on r10 without ending.
+The antenna row was removed, because r14c leaves no net over the ratio.
+The project's own checks pass on r14c, with a clock insertion of 1.971 ns,
+analog drops of 9.56 mV (avss) and 4.45 mV (avdd) and 16 of 16 lanes
+continuous in the sealed GDS. On r14c the hand-off netlist with its slow
+SPEF reads +0.079 ns of setup and +0.068 ns of hold, as the sign-off does
+at the slow corner, so the fast-corner hold miss does not show there.
+
+The release run passed 17 checks before it was stopped. It failed
+antenna, parasitics, electrical, slack, clocks and routing, because the
+release bars count each pending row as a failure, and its gatesim, power
+and ir builds stopped on the same 'wire x=x'. drc and lvs of r14c were
+being run again on their own and had not finished. r14c is not a
+clean build, because its placement is that of r10. The clean ``make
+signoff`` of the current flow (r15) was stopped at global route at
+-5.30 ns (run record "r15: make signoff from a clean checkout, stopped at
+global route"). The kit's extra DRC rules were not run, because their
+general partition ran for over 2 h 20 min on r10 without ending.
 
 The known weaknesses below were found by review, by the models, by the
 bench or by the hand-off, and were not changed.
@@ -502,6 +516,6 @@ frames, corrupt returns, a second                                               
 QuadBox, buffer blocks and the stale
 drop
 Two sg13g2_buf_16 at the roots of the  Not analysed. Each drives a net           Hand-off read-back of r14b (run
-transmit clocks of ports 0 and 2       (clknet_0_u_core/g_port[N].u_tx/clk_tx)   record "Hand-off views of r14b")
-drive no load                          with no other pin
+transmit clocks of ports 0 and 2       (clknet_0_u_core/g_port[N].u_tx/clk_tx)   record "Hand-off views of r14b"),
+drive no load                          with no other pin                         not checked again on r14c
 =====================================  ========================================  ==================================

@@ -8,120 +8,142 @@ Lockyer-QBOX release 1.0 note
 Release 1.0 of the Lockyer-QBOX is the flat chip ``qbox_chip`` in IHP
 SG13G2, handed to chip integration as the sealed GDS, its abstract, timing
 models, netlists, parasitics, constraints, the PHY views and the
-pad-to-lead list (Lockyer-QBOX integration notes, section 9). The release
-fields are given below. The fields marked "to be filled" are taken from the
-release run when it has ended.
+pad-to-lead list (Lockyer-QBOX integration notes, section 9). Release 1.0
+is **not released**, because its release run did not complete and the chip
+is not signed off (section 2). The release fields are given below.
 
 =========================  ==================================================
 Field                      Value
 =========================  ==================================================
-Release                    1.0
-Commit                     <to be filled from the release run>
-Release run                r15, <to be filled: stage reached and date>
-Sign-off of the release    <to be filled: verdict of the release run>
-Hand-off set               ``make handoff`` on the r15 results, MANIFEST.sha256
-                           <to be filled: SHA-256 of MANIFEST.sha256>
-Figures in this note       Run r14b, until r15 replaces them
+Release                    1.0, not released
+Run                        r14c
+Commits of the inputs      placement r10 (0d5daed), tree 6c569f1,
+                           global-route repair 55a6d3d, hold ECO 1aeb1d4
+                           (margin 24ccad2), finish ed2eac9, fill eeba3d9
+Release run                ``signoff run --release`` on the r14c results,
+                           stopped after 66 minutes in drc and lvs, not
+                           complete, no verdict
+Sign-off of the release    Not signed off
+Hand-off set               24 files built from the r14c results, SHA-256 of
+                           MANIFEST.sha256
+                           111bbd8dc2068c51c3a7d1cf6f0342289d3b498822df841a88a5647dbf49e25d
+Figures in this note       Run r14c, unless another run is named
 =========================  ==================================================
 
-The release run rebuilds the chip from the release commit, signs it off and
-builds the hand-off set from its own results. Until it has ended, every
-figure below is that of r14b, the fourth full pass and the best routed and
-signed-off database so far.
+Run r14c is the routed database of r14b after the hold ECO (flow/eco.tcl),
+finished again with the flow of ed2eac9 and sealed with the keep-out ring
+fill of eeba3d9 (run record "r14c: hold ECO on the r14b routed database").
+It is the best routed database so far, but not a clean run, because its
+placement is that of r10 and its tree that of r14. The clean ``make
+signoff`` of eeba3d9 (r15) was stopped at global route (run record "r15:
+make signoff from a clean checkout, stopped at global route").
 
 2. Sign-off verdict
 ===================
 
-The chip is **not signed off**. The whole sign-off of r14b ended with
-SIGNOFF OPEN after 75 minutes: 19 checks passed, and every miss stands in
-signoff/pending with its figure. The checks below passed on r14b.
+The chip is **not signed off**. Two sign-off runs were made on r14c and
+neither completed. The whole sign-off was killed by the kernel's OOM killer
+after about 57 minutes, in its drc and lvs, and wrote no report or record.
+The release run was started beside it and stopped after 66 minutes, in its
+drc and lvs, when free memory fell to 8 GB. drc and lvs are being run again
+on their own and had not finished when this note was written. The checks
+that each run reached are given below.
 
-=================================  ============================================
-Group                              Checks
-=================================  ============================================
-Function                           lock, design, bench, coverage, mutants,
-                                   equiv, rtl, goals
-Logic and constraints              size, structure, crossings, corners,
-                                   exceptions, sdc, constrained
-Layout                             placement, macros, grid, lvs
-=================================  ============================================
+=================  ======================================  ======================================
+Result             Whole sign-off (57 min, killed)         Release run (66 min, stopped)
+=================  ======================================  ======================================
+Passed             lock, design, size, placement, bench,   lock, design, size, placement, bench,
+                   structure, coverage, crossings, grid,   structure, coverage, crossings, grid,
+                   corners, macros, equiv, exceptions,     corners, macros, equiv, exceptions,
+                   sdc, constrained, mutants               sdc, constrained, mutants, rtl
+Failed             antenna (on its pending row only)       antenna, parasitics, electrical,
+                                                           slack, clocks, routing
+Open               slack, clocks, electrical,              none, as the release bars count each
+                   parasitics, routing, gatesim, power,    pending row as a failure
+                   ir
+Bench not built    gatesim, power and ir ('wire x=x')      gatesim, power and ir ('wire x=x'),
+                                                           with no result line
+Not reported       rtl, drc, lvs                           drc, lvs
+=================  ======================================  ======================================
 
-Open on r14b are slack (hold), antenna, parasitics, electrical, clocks, drc
-and the 'tool:' rows of gatesim, power, ir and routing. The release bars
-allow no open item, so the release run cannot give SIGNOFF PASS while any
-row of section 4 stays open. The hand-off and the release go on from the
-best routed database, with these rows listed and the chip marked as not
-signed off.
+The antenna check failed only because nothing fails under its pending row
+any more, so that row was removed (section 4). The release bars allow no
+open item, so the release run cannot give SIGNOFF PASS while any row of
+section 4 stays open. The hand-off goes on from r14c with these rows listed
+and the chip marked as not signed off.
 
 3. Targets
 ==========
 
 The targets of the Lockyer-QBOX implementation specification are given
-below with their r14b figures.
+below with their figures and the run that made each.
 
-=========================================  ==================  ================================
-Target                                     Limit               r14b
-=========================================  ==================  ================================
-Setup, slow corner, 5% OCV, 250 ps         WNS >= 0            +0.068 ns (func), +1.184 ns
-uncertainty                                                    (shift), met
-Hold, slow, typical and fast corners       >= 0                -0.152, -0.127, -0.099 ns, not
-                                                               met
-Core clock insertion from the PHY pin      <= 3.0 ns           1.971 ns
-Cross-ring latency                         <= 12 core cycles   11
-Line rate, minimum frames, all four ports  100%                100
-Starting utilization                       53%                 53.0% after placement (r08),
-                                                               56.9% final
-Static IR drop, core rails                 <= 3%               0.79% VDD, 0.74% VSS at
-                                                               369.9 mW (pads-open copy)
-Static IR drop, PHY analog rails           <= 2% (24 mV),      9.56 mV avss, 4.45 mV avdd,
-                                           within DC EM        EM ratio 0.330
-=========================================  ==================  ================================
+=========================================  ==================  ====================================
+Target                                     Limit               Figure
+=========================================  ==================  ====================================
+Setup, slow corner, 5% OCV, 250 ps         WNS >= 0            +0.079 ns (func, slow), met in both
+uncertainty                                                    modes at every corner (r14c)
+Hold, slow, typical and fast corners       >= 0                +0.068 ns slow, +0.017 ns typical,
+                                                               -0.0018 ns fast on 1 endpoint, in
+                                                               both modes, not met (r14c)
+Core clock insertion from the PHY pin      <= 3.0 ns           1.971 ns (r14c, own check)
+Cross-ring latency                         <= 12 core cycles   11 (r14b sign-off bench)
+Line rate, minimum frames, all four ports  100%                100 (r14b sign-off bench)
+Starting utilization                       53%                 53.0% after placement (r08), 57.0%
+                                                               final (r14c)
+Static IR drop, core rails                 <= 3%               0.79% VDD, 0.75% VSS at 370.0 mW
+                                                               (r14c, pads-open copy)
+Static IR drop, PHY analog rails           <= 2% (24 mV),      9.56 mV avss, 4.45 mV avdd, current
+                                           within DC EM        density 0.33 of the limit (r14c,
+                                                               own check)
+=========================================  ==================  ====================================
+
+The project's own checks all pass on r14c: clock tree insertion, analog
+drop and current density, TopMetal2 spacing, the 16 of 16 serial lanes in
+the sealed GDS, routing layers, scan shift and the four-state simulation.
 
 4. Open rows
 ============
 
-Every row of signoff/pending is listed below with its r14b figure and
+Every row of signoff/pending is listed below with its r14c figure and
 cause.
 
 ================================  =====================================  ================================================
-Row                               r14b figure                            Cause
+Row                               r14c figure                            Cause
 ================================  =====================================  ================================================
-qbox_chip:slack                   Hold -0.152, -0.127 and -0.099 ns at   u_core/g_port[1].u_egress/mem_wdata[0] to
-                                  slow, typical and fast in both modes   its SRAM's A_DIN[0]: the SRAM asks 0.86 ns of
-                                  (func 2, 6 and 14 endpoints, shift 9,  hold at the slow corner and the register is
-                                  10 and 27). Setup met at every corner  clocked 0.27 ns before it by another copy of the
-                                                                         egress clock gate. The repairs before routing,
-                                                                         with estimates and 0.1 ns margin, saw no miss
-qbox_chip:antenna                 1 net, fanout_phy_hold_5_net, ratio    Left after three rounds at global and two at
-                                  227.60 against 200 on Metal3           detailed routing (200.43 on r11)
-qbox_chip:parasitics              16 serial lane nets extracted in part  No wire reaches the bond pad's pin, which the
+qbox_chip:slack                   Hold -0.0018 ns at the fast corner on  The ECO's func step delayed the capture clock
+                                  1 endpoint in both modes (func         with a clock-slew buffer. The ECO's own
+                                  -0.001832, shift -0.001846 ns),        extraction, without the sign-off's via
+                                  u_core/g_ring[0].u_table/age_now[2]    resistances, read this hold 0.02 ns better
+                                  to u_core/g_port[1].u_egress/age_q[2]
+qbox_chip:parasitics (tool)       16 serial lane nets extracted in part  No wire reaches the bond pad's pin, which the
                                                                          kit's cells join to the pad pin inside the cells
-qbox_chip:electrical              16 lane pins at 200 ns slew,           The slew is the timer's value on the partly
-                                  u_phy1/rx0_d_o[3] at 216.6 fF          extracted lane nets. The repairs' estimate put
-                                  against 200 fF                         the PHY output's load lower
-qbox_chip:clocks                  Clock-pin slew 192.5 ps on 3 pins at   u_core/g_port[3].u_egress/start_q[1], beyond
-                                  typical against 150 ps (shift-mode     the 19 clock-slew buffers placed at a 150 ps
-                                  port skew 1.09 ns, met)                limit with placement estimates
-qbox_chip:drc                     9 density windows: AFil.g2 5,          The PHY outline and its keep-out, half of each
-                                  M2Fil.h 2, M3Fil.h 2. Main deck clean  such window, hold no fill. The analog team's
-                                                                         GDS must carry it (integration notes, 8.1)
-qbox_chip:gatesim:final/build     tool: the final netlist's bench does   The sign-off models sg13g2_IOPadAnalog as
-                                  not build                              'assign pad = pad', which reads 'assign n = n'
-                                                                         on an analog rail. On the pads-open copy the
-                                                                         bench passed (24 items)
-qbox_chip:power                   tool: as gatesim. Pads-open copy       The workload simulation does not build
-                                  369.9 mW
-qbox_chip:ir                      tool: as power. Pads-open copy 0.79%   The drop needs the power check's currents
-                                  VDD, 0.74% VSS
-qbox_chip:routing:top_layer       tool: 23 signal nets counted above     The check counts the bond pads' TopMetal2 pin
-                                  Metal5                                 shapes. No signal wire is drawn above Metal5
-check_place/scan_chain_heads      4 chain-head SCD pins unconstrained    scan_in has no clock in the func mode and is
-                                  in the func mode                       bounded by set_max_delay alone
+qbox_chip:electrical:slew/*       16 lane pins at 200 ns slew in every   The timer's value on the partly extracted lane
+(tool)                            mode and corner                        nets, which the sealed GDS shows continuous
+qbox_chip:electrical:             u_phy1/rx0_d_o[3] at 216.6 fF          The capture register is about 510 um from the
+capacitance/*                     against 200 fF, slow corner, both      pin on r10's placement. The flow now places the
+                                  modes                                  receive capture cells beside the PHY pins, which
+                                                                         no routed database has yet
+qbox_chip:clocks                  Clock-pin slew 167.73 ps at typical    u_core/g_port[1].u_egress/age_q[0] and age_q[2],
+                                  on 2 pins against 150 ps (r14b 192.5   both behind the clock-slew buffer that the ECO's
+                                  ps on 3). Shift-mode port skew met     func step placed on their leaf
+qbox_chip:gatesim:final/build     The final netlist's bench does not     The sign-off models sg13g2_IOPadAnalog as
+(tool)                            build. On the pads-open copy it        'assign pad = pad', which reads 'assign n = n'
+                                  passed 24 of 24 items                  on an analog rail
+qbox_chip:power (tool)            As gatesim. Pads-open copy 370.0 mW    The workload simulation does not build
+qbox_chip:ir (tool)               As power. Pads-open copy 0.79% VDD,    The drop needs the power check's currents
+                                  0.75% VSS
+qbox_chip:routing:top_layer       23 signal nets counted above Metal5    The check counts the bond pads' TopMetal2 pin
+(tool)                                                                   shapes. No signal wire is drawn above Metal5
+qbox_chip:drc                     r14c's drc not complete. On r14b's     The PHY outline and its keep-out, half of each
+                                  GDS with the ring fill the density     such window, hold no fill. The analog team's
+                                  deck left 4 items (M2Fil.h, M3Fil.h)   GDS must carry it (integration notes, 8.1)
 ================================  =====================================  ================================================
 
-A hold step of the timing ECO on the routed database is the fix that
-follows for the hold row. The ECO worked for shift-mode hold on a copy of
-r11 (r12) and is not yet used.
+The antenna row was removed, because r14c leaves no net over the ratio
+(r14b: fanout_phy_hold_5_net at 227.60 against 200 on Metal3). The fix that
+follows for the hold row is to run the ECO's extraction with the sign-off's
+rules and via resistances.
 
 5. Known weaknesses
 ===================
@@ -157,12 +179,50 @@ bench or the hand-off, and were not changed for this release.
 * The chip's timing models carry no OCV derate and no clock uncertainty, and
   their supply pins are plain input pins (integration notes, section 9).
 * On r14b the two sg13g2_buf_16 at the roots of the transmit clocks of ports
-  0 and 2 drive no load (run record "Hand-off views of r14b").
+  0 and 2 drive no load (run record "Hand-off views of r14b"). This was not
+  checked again on r14c.
 
-6. Not run
+6. Hand-off set
+===============
+
+The hand-off set was built from the r14c results and holds 24 files, each
+listed with its SHA-256 sum in MANIFEST.sha256. Its read-back results are
+given below.
+
+=====================================  ============================================
+Read-back                              r14c
+=====================================  ============================================
+Pad-to-lead list against the lead      LEADS PASS, 80 leads, 71 pads
+table
+Func-mode models, spi_mosi and         Met at every corner, worst slack 7.667 ns
+spi_miso                               (slow)
+Abstract                               3240 x 3240 um, 47 pins, 71 ports,
+                                       120 obstructions
+Netlist with the slow SPEF and the     Setup +0.079 ns, hold +0.068 ns
+func constraints
+=====================================  ============================================
+
+The netlist's read-back agrees with the sign-off's slow corner. The timer
+reported 58 unannotated drivers in that read-back, which were not traced.
+
+7. Not run
 ==========
 
-The kit's extra DRC rules were not run, because their general partition ran
-flat for over 2 h 20 min on r10 without ending. The release bars of the
-sign-off were not run on r14b. ``make handoff`` was run on r14b's existing
-results only (``make handoff-files``), not from a clean checkout.
+The following were not run or did not complete on r14c:
+
+* The release run, stopped for memory in its drc and lvs (section 2).
+* drc and lvs of the whole sign-off, killed by the OOM killer. The runs
+  started again on their own had not finished. The drc figure of section 4
+  is that of r14b's GDS with the ring fill, and lvs last passed (25 of 25
+  items) on r14b.
+* rtl of the whole sign-off, which the release run passed instead.
+* A sign-off record of r14c, so the run table of sign-off figures still
+  holds r14b.
+* A clean ``make signoff``. r15 (eeba3d9) was stopped at global route at
+  -5.30 ns, and r14c carries none of the placement and tree fixes of
+  1aeb1d4. The two ECO steps of r14c were started by hand on a copy of the
+  database with the eco.tcl of 1aeb1d4.
+* The kit's extra DRC rules, because their general partition ran flat for
+  over 2 h 20 min on r10 without ending.
+* ``make handoff`` from a clean checkout. The set was built from r14c's
+  existing results.

@@ -115,3 +115,26 @@ integration notes say so.
   without arcs, as write_timing_model writes them, and no PHY analog rail.
 - ``make handoff`` from a clean checkout, with its GDS step, was not run.
   Only ``make handoff-files`` on the existing r14b results was.
+
+4. Hand-off views of r14c
+-------------------------
+
+The set was built again from the r14c results (`make handoff-files` with
+the r14c build folder, beside its sign-off) into that build folder's
+handoff/. It holds the same 24 files and the manifest, whose own SHA-256
+is 111bbd8dc2068c51c3a7d1cf6f0342289d3b498822df841a88a5647dbf49e25d. The
+lead check and read-back printed::
+
+  LEADS PASS: 80 leads, 71 pads as in the lead table
+  9.527 49.758 7.667 57.058  readback: model qbox_chip_func_slow_1p08V_125C.lib times spi_mosi and spi_miso
+  9.740 49.819 10.430 54.186 readback: model qbox_chip_func_typ_1p20V_25C.lib times spi_mosi and spi_miso
+  9.878 49.861 11.846 52.768 readback: model qbox_chip_func_fast_1p32V_m40C.lib times spi_mosi and spi_miso
+  readback: abstract 3240.000 x 3240.000 um, 47 pins, 71 ports, 120 obstructions
+  worst slack max 0.079
+  worst slack min 0.068
+  readback: qbox_chip.v with qbox_chip_slow_1p08V_125C.spef
+
+The netlist with its slow SPEF and the func constraints reads the
+sign-off's r14c figures at the slow corner (setup +0.079 ns, hold
++0.068 ns). The set was not built from a clean run, which does not exist
+yet (run record r15).

@@ -85,6 +85,10 @@ drc, lvs       not     killed; run again on their own
                run
 rtl            not     passed 6 of 6 in the release run on the same database
                run
+goals          not     a run of goals and antenna alone passed antenna (1 of 1, the row
+               judged  removed) and stopped on goals, which need the bench and layout
+                       figures of the same run ("this run measured no figure
+                       die_area_um2")
 =============  ======  =================================================================
 
 The own checks all passed on r14c: clock tree (insertion 1.971 ns), analog
