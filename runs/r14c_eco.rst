@@ -57,7 +57,8 @@ in memory (kernel: "Out of memory: Killed process 8149 (python3)", 13.4 GB
 resident). It wrote no report.json and no record. Every other check except
 rtl had printed its line by then, as listed below (the tool's own lines are
 in runs/r14c_signoff_excerpt.txt); drc and lvs were started again on their
-own (build/signoff_r14c_layout) and had not ended at this record's commit.
+own (build/signoff_r14c_layout) and had not ended when this record landed, so
+r14c has no drc or lvs result.
 
 The checks of the killed run, with the rows that keep them open, are
 listed below.

@@ -17,7 +17,8 @@ placement of the RTL of 0d5daed, the tree of 6c569f1 and the global-route repair
 flow/eco.tcl (1aeb1d4, shift then func mode), finished with the flow of ed2eac9 and sealed and filled with the
 keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). Its whole sign-off was killed by the kernel's OOM killer in drc
 and lvs, after every other check except rtl had reported, so those two were started again on their own and rtl
-comes from the release run on the same database (runs/r14c_signoff_excerpt.txt). r14c is not a clean run: the
+comes from the release run on the same database (runs/r14c_signoff_excerpt.txt); the rerun of drc and lvs had
+not ended at this landing. r14c is not a clean run: the
 clean `make signoff` of eeba3d9 (r15) was stopped at global route (runs/r15_clean_run.rst). Figures not measured
 on r14c name their run. The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
 
@@ -44,7 +45,8 @@ run on the same database. Every other check except rtl had reported by then: loc
 structure, coverage, crossings, grid, corners, macros, equiv, exceptions, sdc, constrained and mutants passed;
 antenna failed only on its pending row, since no net is left over the ratio (the row is removed); slack, clocks,
 electrical, parasitics, routing, gatesim, power and ir are open on the rows of signoff/pending. drc and lvs were
-started again on their own (build/signoff_r14c_layout), and the release run, stopped for memory, passed rtl. No
+started again on their own and had not ended when this commit landed, so r14c has no drc or lvs result; the
+release run, stopped for memory, passed rtl. No
 `--record` was written from r14c, so runs/signoff.csv still holds r14b's figures. The RTL was frozen at ccf5119;
 the one change since (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um
 with a 2520 um core (Lockyer-QBOX specification, section 11.1).
