@@ -82,9 +82,17 @@ repair, 4.4 ns below the tree's placement estimate, where r14b lost
 1.56 ns between the same two points. r16 was stopped in that repair's
 design step. What remains different from r14 is the placement, which moved
 with the PHYs (180 um north) and the capture cells, and the gate-copy
-grouping around the SRAMs, which changes which registers share a copy. The
-global-route paths of r16 were not read, and those causes were not
-separated further.
+grouping around the SRAMs, which changes which registers share a copy. A
+global route of r16's tree database alone (5 min 21 s, no repair) read
+-5.51 ns with no overflow on any layer and 9.35 m of wire (r14b: 9.18 m).
+Its worst path, u_core/g_port[2].u_egress/spare_block[0][1] to free_map[21],
+passes drive-1 cells on nets that global routing makes long: the register's
+Q at 208 fF (1.32 ns of slew), an sg13g2_inv_1 at 204 fF and an
+sg13g2_nor2_1 at 269 fF with 3.43 ns of slew (2.66 ns of delay), which the
+placement estimate had put far lower. The repair at global route starts
+with repair_design, which did not get to run on r15 or r16; whether it
+recovers this as it recovered r14b's -1.48 ns, and why these nets route so
+much longer than their estimate on this floorplan, was not found.
 
 4. Not done
 -----------
