@@ -6,9 +6,9 @@ folder (/var/cache/qbox/r15, 12 flow threads). It carries the closure fixes
 of 1aeb1d4, 3f0418c and eeba3d9, all judged here at the stage where they
 show. Two earlier starts did not count: the first (1aeb1d4) stopped in the
 floorplan's grid script, and the second (3f0418c) was stopped in placement
-to take in the keep-out ring fill. The run was stopped at the start of the
-repair at global route, because setup had fallen to -5.30 ns and the run
-was not converging. No routed database, sign-off or own check came from it.
+to take in the keep-out ring fill. The run was stopped in the design step of the repair at global route,
+where setup read -5.30 ns (TNS -3116 ns) after the tree had ended at
+-3.64 ns; whether that repair would have recovered it was not seen. No routed database, sign-off or own check came from it.
 
 1. Fixes and where they showed
 ------------------------------
