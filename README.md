@@ -126,9 +126,9 @@ shift simulation. It passed on a clean clone of 1b3bb5a in 30 minutes (function 
 run 3.4, scan shift 2.7), run with 4 flow threads at low priority beside a flow run and two sign-off runs on the
 15-core machine; with the machine to itself and 8 threads it took 28 minutes (7eb1c81). It passed again on a clean clone of 2474db1
 (which added the lane and routing-layer checks and changed the placement check's scan-chain-head item) in 31
-minutes (function group 6.7, placement 18.6, early run 3.0, scan shift 2.3) beside a flow run and a timing ECO;
-later commits change the tree repair (post_cts.tcl), the ECO's margin in flow/flow.mk, signoff/pending, documents
-and run records, none of which CI runs.
+minutes beside a flow run and a timing ECO, and on a clean clone of 01e8beb in 29.5 minutes (function group 6.7,
+placement 16.7, early run 3.0, scan shift 2.5) beside a sign-off run; later commits change only documents and run
+records.
 
 Other targets:
 
