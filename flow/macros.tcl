@@ -76,13 +76,24 @@ set phy_h [$phy_master getHeight]
 # 400 um from the die origin), whose Activ, Metal2 and Metal3 densities fell
 # to 21 to 24% on r14b. The keep-out (530 um tall) is therefore placed
 # where no window holds it whole, its lower edge midway in the band that
-# lets two windows each hold the same part, at the band nearest the centre.
+# lets two windows each hold the same part.
+#
+# Of the two such bands next to the centre, the one below it is taken. The
+# SRAM column north of the PHY holds three SRAMs (way 0, status, egress
+# buffer) and the one south of it two (way 1, egress buffer). With the band
+# above the centre (runs r15 and r16) the channel between the status SRAM
+# and the north egress buffer shrank from 385 to 204 um; port 2's egress
+# logic then spread into the 80 and 100 um strips on both sides of way 0,
+# which spans the column to the core edge, and its nets routed round the
+# SRAM (net _085434_, pins from y 2087 to 2313 um across way 0): global
+# route read -5.51 ns where the placement estimate read -0.73 ns. The band
+# below the centre leaves 604 um north and 376 um south (r14: 385 and 595).
 set density_window [um 800]
 set density_step   [um 400]
 set keepout_h  [expr {$phy_h + 2 * $keepout}]
 set centred_y0 [expr {($core_y0 + $core_y1 - $phy_h) / 2 - $keepout}]
 set band_y0    [expr {($density_window - $keepout_h + $density_step) / 2}]
-set band       [expr {round(double($centred_y0 - $band_y0) / $density_step)}]
+set band       [expr {int(floor(double($centred_y0 - $band_y0) / $density_step))}]
 set phy_y [snap_down [expr {$band * $density_step + $band_y0 + $keepout}] $core_y0 $row_h]
 
 expect_macros [macros_under phy_1000bx u_phy] 2 "PHY macros"
