@@ -520,9 +520,15 @@ the core sets the die outline.
 11.2 Placement
 --------------
 
-u_phy1 is placed at the west edge of the core, centred in height, and u_phy2
-mirrored at the east edge, each facing its own pads. Each PHY has a 40 um
-keep-out for cells and Metal1 to Metal4. The band between the two keep-outs
+u_phy1 is placed at the west edge of the core and u_phy2 mirrored at the
+east edge, each facing its own pads, at the same height. Each PHY has a 40 um
+keep-out for cells and Metal1 to Metal4. The height is that of the nearest
+band below the centre in which no 800 um density window of the kit's deck
+(stepped by 400 um) holds the whole 530 um keep-out, the keep-out's lower
+edge midway in that band (PHY at y 1171.8 um; centred it would stand at
+1391.04 um). The band below the centre rather than above it leaves the most
+room north of the PHYs, where each column holds one SRAM more than south of
+them (run records r15 and r17). The band between the two keep-outs
 holds the receive and transmit units, both tables' pipelines and the crossing
 buses. Ring 1's SRAMs form a column in the west half and ring 2's a mirrored
 column in the east half. North of the band, from the band outwards, stand way 0

@@ -140,6 +140,15 @@ export MAX_ROUTING_LAYER = Metal5
 # keeps the platform's figures.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
+# On r17 the global router's 30 congestion rounds (the flow's default) left
+# 6 gcells over capacity by one, all on Metal2 inside the top of a PHY
+# keep-out, where two nets on each side (wire and slew buffers of repair_design
+# just above and below the keep-out) cross from the rows on one side of the
+# PHY to the other; r16's global route had needed 18 rounds. The router gets
+# 100 rounds, and what it leaves goes to the detailed router, whose
+# violations the route stage and the sign-off's drc count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
+
 # Timing is repaired after the tree against placement parasitics, and the
 # design and timing once more against global-route parasitics. r09 and r10
 # left the global-route round out, and on r10 drive-1 gates on long routed

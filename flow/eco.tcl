@@ -212,10 +212,10 @@ foreach net $to_route {
 puts "eco: $added cells added, [llength $locked] locked, $unrouted nets unrouted by the repair, $rerouted more to route again"
 if { $added == 0 && $rerouted == 0 && $unrouted == 0 } {
   # Nothing changed: the routed database stands as it is
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   puts "eco: no change in the $mode mode; detailed routing skipped"
 } else {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt
 
   set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
   foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \

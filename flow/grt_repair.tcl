@@ -12,10 +12,13 @@
 # antenna rounds follow, since repair_design stopped with EST-0104
 # (inconsistent parasitics state) after ORFS's own rounds, so those are off
 # (MAX_REPAIR_ANTENNAS_ITER_GRT empty).
+# Each incremental route, like the first (GLOBAL_ROUTE_ARGS in flow/config.mk),
+# lets overflow that it cannot remove go on to the detailed router, whose
+# violations are counted there and by the sign-off's drc.
 proc ::grt_reroute { tag } {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$tag.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$tag.rpt
   estimate_parasitics -global_routing
 }
 
@@ -43,7 +46,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -skip_buffer_removal
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_hold.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_hold.rpt
 estimate_parasitics -global_routing
 puts "grt_repair: after hold"
 report_worst_slack -max
