@@ -138,7 +138,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Layer capacity is set just before global routing, so that the placer
 # keeps the platform's figures.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
 
 # On r17 the global router's 30 congestion rounds (the flow's default) left
 # 6 gcells over capacity by one, all on Metal2 inside the top of a PHY

@@ -28,6 +28,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Each repeater that repair_design inserts makes the global router reroute
+# the changed nets (GlobalRouter::updateDirtyRoutes), with as many
+# congestion rounds as the first route was given (100). On r17 the step
+# stalled for 45 minutes at 72,000 of 116,218 nets; on the same tree
+# database with 5 rounds it ended in 27 minutes. The incremental route that
+# follows has its own 50 rounds for what is left.
+grt::set_congestion_iterations 5
 repair_design -verbose
 ::grt_reroute design
 

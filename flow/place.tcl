@@ -102,6 +102,16 @@ if { [info exists ::env(QBOX_PLACE_REPAIR)] && !$::env(QBOX_PLACE_REPAIR) } {
 }
 
 # ----------------------------------------------------------------------------
+# Nets across a PHY
+# ----------------------------------------------------------------------------
+
+# The placement's design repair put buffers on the straight line across each
+# PHY, which the legalizer moved to the rows just above or below it; their
+# nets can only be routed round the PHY (flow/phy_shadow.tcl).
+source $::env(PROJECT_DIR)/flow/phy_shadow.tcl
+::qbox_phy_shadow_legal place
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 
@@ -127,6 +137,7 @@ foreach round {1 2} {
 
 repair_timing -setup -repair_tns 100 -verbose -skip_buffer_removal
 detailed_placement
+::qbox_phy_shadow_legal "place, after repair"
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max

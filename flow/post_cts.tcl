@@ -125,5 +125,13 @@ foreach round {1 2} {
   report_worst_slack -min
   report_tns
 }
+
+# Buffers of these rounds on nets across a PHY go to its core-facing side
+# (flow/phy_shadow.tcl), then timing is read again.
+source $::env(PROJECT_DIR)/flow/phy_shadow.tcl
+::qbox_phy_shadow_legal post_cts
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 check_placement -verbose
 global_connect
