@@ -434,11 +434,12 @@ not a sign-off check.
 
 The chip is not signed off. The figures of this section are those of run
 r14c, the routed database of r14b after the hold ECO, finished again and
-sealed with the keep-out ring fill. Its whole sign-off was killed by the
-kernel's OOM killer in drc and lvs, and the release run on the same
-results was stopped for memory in its drc and lvs, so neither gave a
-verdict. Every miss stands in signoff/pending. The open rows are listed
-below with their r14c figure and cause.
+sealed with the keep-out ring fill, and the release 1.0 database. Its
+release run (``signoff run --release``, 78 minutes, run alone) ended with
+SIGNOFF FAIL: 21 checks passed, lvs among them (25 of 25 items), and
+gatesim, routing, power, ir, drc, parasitics, slack, clocks and electrical
+failed, each on a row of signoff/pending (runs/r14c_release_excerpt.txt).
+The open rows are listed below with their r14c figure and cause.
 
 ================================  =====================================  ================================================
 Row                               r14c figure                            Cause
@@ -456,9 +457,9 @@ electrical                        16 lane pins at 200 ns slew,           The sle
 clocks                            Clock-pin slew 167.73 ps at typical    u_core/g_port[1].u_egress/age_q[0] and age_q[2],
                                   on 2 pins against 150 ps               behind the clock-slew buffer that the ECO placed
                                                                          on their leaf
-drc                               r14c not complete. On r14b's GDS with  The PHY outline and keep-out hold no fill
-                                  the ring fill, 4 density items         (section 8.1)
-                                  (M2Fil.h, M3Fil.h)
+drc                               4 density items: M2Fil.h and M3Fil.h   The PHY outline and keep-out hold no fill
+                                  in the windows centred at (800, 1600)  (section 8.1)
+                                  and (2400, 1600) um, as on r14b
 gatesim, power, ir (tool)         Do not build on the final netlist      The sign-off's model of sg13g2_IOPadAnalog reads
                                                                          'assign n = n' on an analog rail. The copy with
                                                                          the analog pad pins open stands in: bench 24 of
@@ -474,16 +475,15 @@ continuous in the sealed GDS. On r14c the hand-off netlist with its slow
 SPEF reads +0.079 ns of setup and +0.068 ns of hold, as the sign-off does
 at the slow corner, so the fast-corner hold miss does not show there.
 
-The release run passed 17 checks before it was stopped. It failed
-antenna, parasitics, electrical, slack, clocks and routing, because the
-release bars count each pending row as a failure, and its gatesim, power
-and ir builds stopped on the same 'wire x=x'. drc and lvs of r14c were
-being run again on their own and had not finished. r14c is not a
-clean build, because its placement is that of r10. The clean ``make
-signoff`` of the current flow (r15) was stopped at global route at
--5.30 ns (run record "r15: make signoff from a clean checkout, stopped at
-global route"). The kit's extra DRC rules were not run, because their
-general partition ran for over 2 h 20 min on r10 without ending.
+The release run failed only on the rows above, since the release bars
+count each pending row as a failure. r14c is not a clean build, because its
+placement is that of r10 and its PHYs stand centred in height. The newest
+flow run, r17 (b30295d), places the PHYs in the density band below the
+centre; it was resumed at global route in its build folder and is not a
+clean run either (run record "r17: make signoff from a clean clone, resumed
+at global route"). The kit's extra DRC rules were not run: the release run
+leaves them out for a design of over 10,000 cells, and their general
+partition ran for over 2 h 20 min on r10 without ending.
 
 The known weaknesses below were found by review, by the models, by the
 bench or by the hand-off, and were not changed.

@@ -8,21 +8,25 @@ Lockyer-QBOX release 1.0 note
 Release 1.0 of the Lockyer-QBOX is the flat chip ``qbox_chip`` in IHP
 SG13G2, handed to chip integration as the sealed GDS, its abstract, timing
 models, netlists, parasitics, constraints, the PHY views and the
-pad-to-lead list (Lockyer-QBOX integration notes, section 9). Release 1.0
-is **not released**, because its release run did not complete and the chip
-is not signed off (section 2). The release fields are given below.
+pad-to-lead list (Lockyer-QBOX integration notes, section 9). It is built
+from run r14c. Its release run ended with **SIGNOFF FAIL**: the chip is
+**not signed off**, and release 1.0 is a hand-off for integration work
+(package, board timing, the analog team's PHY layout), not for tape-out
+(section 2). The release fields are given below.
 
 =========================  ==================================================
 Field                      Value
 =========================  ==================================================
-Release                    1.0, not released
+Release                    1.0, not signed off
 Run                        r14c
 Commits of the inputs      placement r10 (0d5daed), tree 6c569f1,
                            global-route repair 55a6d3d, hold ECO 1aeb1d4
                            (margin 24ccad2), finish ed2eac9, fill eeba3d9
 Release run                ``signoff run --release`` on the r14c results,
-                           stopped after 66 minutes in drc and lvs, not
-                           complete, no verdict
+                           run alone (78 min): SIGNOFF FAIL, 21 checks
+                           passed; gatesim, routing, power, ir, drc,
+                           parasitics, slack, clocks and electrical failed
+                           (runs/r14c_release_excerpt.txt)
 Sign-off of the release    Not signed off
 Hand-off set               24 files built from the r14c results, SHA-256 of
                            MANIFEST.sha256
@@ -33,44 +37,42 @@ Figures in this note       Run r14c, unless another run is named
 Run r14c is the routed database of r14b after the hold ECO (flow/eco.tcl),
 finished again with the flow of ed2eac9 and sealed with the keep-out ring
 fill of eeba3d9 (run record "r14c: hold ECO on the r14b routed database").
-It is the best routed database so far, but not a clean run, because its
-placement is that of r10 and its tree that of r14. The clean ``make
-signoff`` of eeba3d9 (r15) was stopped at global route (run record "r15:
-make signoff from a clean checkout, stopped at global route").
+It is not a clean run, because its placement is that of r10 and its tree
+that of r14, and its floorplan has the PHYs centred in height. The flow has
+moved on since: run r17 (b30295d, PHYs in the density band below the
+centre) is newer, but has no release run (run record "r17: make signoff
+from a clean clone, resumed at global route").
 
 2. Sign-off verdict
 ===================
 
-The chip is **not signed off**. Two sign-off runs were made on r14c and
-neither completed. The whole sign-off was killed by the kernel's OOM killer
-after about 57 minutes, in its drc and lvs, and wrote no report or record.
-The release run was started beside it and stopped after 66 minutes, in its
-drc and lvs, when free memory fell to 8 GB. drc and lvs are being run again
-on their own and had not finished when this note was written. The checks
-that each run reached are given below.
+The chip is **not signed off**. The first release run on r14c was stopped
+for memory in its drc and lvs, beside a whole sign-off that the kernel's
+OOM killer stopped. The second release run, alone, completed in 78
+minutes and ended:
 
-=================  ======================================  ======================================
-Result             Whole sign-off (57 min, killed)         Release run (66 min, stopped)
-=================  ======================================  ======================================
-Passed             lock, design, size, placement, bench,   lock, design, size, placement, bench,
-                   structure, coverage, crossings, grid,   structure, coverage, crossings, grid,
-                   corners, macros, equiv, exceptions,     corners, macros, equiv, exceptions,
-                   sdc, constrained, mutants               sdc, constrained, mutants, rtl
-Failed             antenna (on its pending row only)       antenna, parasitics, electrical,
-                                                           slack, clocks, routing
-Open               slack, clocks, electrical,              none, as the release bars count each
-                   parasitics, routing, gatesim, power,    pending row as a failure
-                   ir
-Bench not built    gatesim, power and ir ('wire x=x')      gatesim, power and ir ('wire x=x'),
-                                                           with no result line
-Not reported       rtl, drc, lvs                           drc, lvs
-=================  ======================================  ======================================
+    SIGNOFF FAIL qbox_chip (not signed off): 21 passed; failed: gatesim,
+    routing, power, ir, drc, parasitics, slack, clocks, electrical; not
+    applicable: frozen, rebuilt, levels, faults
 
-The antenna check failed only because nothing fails under its pending row
-any more, so that row was removed (section 4). The release bars allow no
-open item, so the release run cannot give SIGNOFF PASS while any row of
-section 4 stays open. The hand-off goes on from r14c with these rows listed
-and the chip marked as not signed off.
+=================  ======================================================
+Result             Release run on r14c (78 min)
+=================  ======================================================
+Passed             lock, design, placement, size, bench, structure,
+                   antenna, coverage, grid, crossings, macros, corners,
+                   mutants, exceptions, sdc, constrained, equiv, rtl,
+                   lvs (25 of 25 items), goals (3 of 3), record
+Failed             parasitics, electrical, slack, clocks, routing, drc
+                   (M2Fil.h and M3Fil.h in the windows at (800, 1600) and
+                   (2400, 1600) um)
+Error              gatesim, power and ir: the final netlist's bench does
+                   not build ('wire x=x', section 4)
+Not applicable     frozen, rebuilt, levels, faults
+=================  ======================================================
+
+The release bars count every pending row as a failure, so the release run
+cannot give SIGNOFF PASS while any row of section 4 stays open. Each failed
+item of the run is one of those rows; no check failed outside them.
 
 3. Targets
 ==========
@@ -135,9 +137,10 @@ qbox_chip:ir (tool)               As power. Pads-open copy 0.79% VDD,    The dro
                                   0.75% VSS
 qbox_chip:routing:top_layer       23 signal nets counted above Metal5    The check counts the bond pads' TopMetal2 pin
 (tool)                                                                   shapes. No signal wire is drawn above Metal5
-qbox_chip:drc                     r14c's drc not complete. On r14b's     The PHY outline and its keep-out, half of each
-                                  GDS with the ring fill the density     such window, hold no fill. The analog team's
-                                  deck left 4 items (M2Fil.h, M3Fil.h)   GDS must carry it (integration notes, 8.1)
+qbox_chip:drc                     4 density items: M2Fil.h and M3Fil.h   The PHY outline and its keep-out, half of each
+                                  in the windows at (800, 1600) and      such window, hold no fill. The analog team's
+                                  (2400, 1600) um; the main deck finds   GDS must carry it (integration notes, 8.1)
+                                  nothing else; lvs 25 of 25
 ================================  =====================================  ================================================
 
 The antenna row was removed, because r14c leaves no net over the ratio
@@ -210,19 +213,18 @@ reported 58 unannotated drivers in that read-back, which were not traced.
 
 The following were not run or did not complete on r14c:
 
-* The release run, stopped for memory in its drc and lvs (section 2).
-* drc and lvs of the whole sign-off, killed by the OOM killer. The runs
-  started again on their own had not finished. The drc figure of section 4
-  is that of r14b's GDS with the ring fill, and lvs last passed (25 of 25
-  items) on r14b.
-* rtl of the whole sign-off, which the release run passed instead.
-* A sign-off record of r14c, so the run table of sign-off figures still
-  holds r14b.
+* A whole sign-off (without the release bars) and its record: the one run
+  was killed by the OOM killer in drc and lvs, so the run table of sign-off
+  figures (runs/signoff.csv) holds r14b. The release run gives every figure
+  of this note.
 * A clean ``make signoff``. r15 (eeba3d9) was stopped at global route at
-  -5.30 ns, and r14c carries none of the placement and tree fixes of
-  1aeb1d4. The two ECO steps of r14c were started by hand on a copy of the
-  database with the eco.tcl of 1aeb1d4.
-* The kit's extra DRC rules, because their general partition ran flat for
-  over 2 h 20 min on r10 without ending.
+  -5.30 ns; r17 (48e542b) was stopped by the flow at global route with 6
+  gcells of overflow and resumed in the same build folder with b30295d, so
+  it is not a clean run either. r14c carries none of the placement and tree
+  fixes of 1aeb1d4, and its two ECO steps were started by hand on a copy of
+  the database with the eco.tcl of 1aeb1d4.
+* The kit's extra DRC rules: the release run leaves them out for a design of
+  over 10,000 cells, and their general partition ran flat for over 2 h 20
+  min on r10 without ending.
 * ``make handoff`` from a clean checkout. The set was built from r14c's
   existing results.

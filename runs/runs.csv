@@ -8,7 +8,7 @@ r06,place_repair,3_5_place_dp,2520,-0.090,-1.37,,,,,,53,80992,r05 netlist with t
 r07,cts_trials,4_1_cts,2520,,,,,,,,54.8,80992,clock tree trials on the r04-method placement of r05; clk_core insertion 5.535 to 2.927 ns (slow; placement parasitics); v8 committed in a4df35f
 r08,place,3_place,2520,-0.070,-1.20,,,,,1790000,53.0,80858,frozen RTL ccf5119 with flow a7abe04: placement repair; analog straps; grid check passes; 31 min on 8 threads
 r09,full,6_final,2520,-1.753,-912.3,-0.033,0,0,,,56.1,80858,first full pass of ccf5119 with flow 1fdc67f: placed WNS -0.04; router 0 violations; sealed GDS; whole sign-off FAIL (setup from rebuffer chains after the tree; 5 antenna nets; lane nets unrouted; analog supply ports missing from the final netlist); insertion 1.971 ns; own checks pass
-r10,full,6_final,2520,-3.540,-1047,-0.157,0,0,,,56.5,80858,second full pass of the RTL of 0d5daed (analog supply pads without logic ports) with lanes drawn and routed; placed WNS -0.04; post-tree -0.16 (estimate); router 0 violations; 1 antenna net; setup misses at sign-off from long routed nets of drive-1 gates (2,166 D pins to -1.31 ns) and from shift hold delay on scan_in (-3.54 ns); whole sign-off see runs/r10_route.rst
+r10,full,6_final,2520,-3.540,-1047,-0.157,0,0,,,56.5,80858,"second full pass of the RTL of 0d5daed (analog supply pads without logic ports) with lanes drawn and routed; placed WNS -0.04; post-tree -0.16 (estimate); router 0 violations; 1 antenna net; setup misses at sign-off from long routed nets of drive-1 gates (2,166 D pins to -1.31 ns) and from shift hold delay on scan_in (-3.54 ns); whole sign-off see runs/r10_route.rst"
 r11,full,6_final,2520,-0.861,-135.2,-0.043,0,0,,,56.2,80858,third full pass from the r10 placement with the flow of fa9912e and the lane hook of 286a889: no transmit scan-leg delay cells; repair at global route (+0.002 ns with global-route parasitics); router 0 violations; 1 antenna net (ratio 200.43); sign-off setup -0.861 ns from a drive-1 gate into the PHY and long nets of drive-1 gates; see runs/r11_route.rst
 r12,eco,5_2_route+eco,2520,-1.447,-323.55,-0.03,0,0,,,,80858,timing ECO (flow/eco.tcl) on the r11 routed database: shift hold repaired (29 buffers); func repair timed its new nets by wire-load models and routed worse than r11 (ECO figures from OpenRCX; no sign-off); see runs/r11_route.rst section 7
 r13,eco,5_2_route+eco,2520,-0.51,-157.45,0.01,0,0,,,,80858,func step of the timing ECO on the r11 routed database with placement estimates for its new nets: worst slack better by 0.35 ns and TNS worse by 22 ns (ECO figures from OpenRCX; no sign-off); see runs/r11_route.rst section 8
@@ -16,4 +16,5 @@ r14,global_route,5_1_grt (stopped),2520,-0.057,-0.3,-0.25,0,,,,,80858,from the r
 r14b,full,6_final,2520,0.068,0,-0.152,0,0,,,56.9,80858,r14's tree database with the global-route repair of flow/grt_repair.tcl (55a6d3d) and the final-stage hook of 1b3bb5a (analog supply pad pins joined); router 0 violations; 1 antenna net (ratio 227.60); sign-off setup met in both modes at every corner; hold -0.152 ns at the egress SRAM data pins; see runs/r14_route.rst
 r15,full (stopped),5_1_grt (stopped),2520,-5.30,-3116,-0.01,,,,,,80858,make signoff on a clean clone of eeba3d9 (closure fixes; PHY keep-outs across two density windows; capture cells beside the PHYs; SRAM and feeders on one gate copy; enable trees; 100 um gated leaves; hold ECO in the chain): placed WNS -0.11; tree -0.84 after its setup rounds and -3.64 after its hold rounds (45-cell rebuffer chains); stopped at the global-route repair at -5.30 (global-route estimate); see runs/r15_clean_run.rst
 r16,global_route,5_1_grt (stopped),2520,-5.09,-1714,-0.05,,,,,,80858,tree and global route on r15's placement with gated leaves split by count alone and rebuffer chains removed after the hold rounds: tree -0.75 after setup round 1 and -0.73 at its end (r15 -3.64); global route -5.09 before its repair; see runs/r15_clean_run.rst
-r14c,eco,6_final (sealed),2520,0.079,0,-0.0018,0,,,,57.0,80858,r14b's routed database after the hold ECO (flow/eco.tcl of 1aeb1d4: shift 115 cells at 0.05 ns margin; func 6 clock-slew and 26 hold buffers at 0.1 ns) and the keep-out ring fill of eeba3d9; router 0 violations; 0 antenna nets; hold met at slow and typical, -0.0018 ns at fast (1 endpoint); clock-pin slew 167.7 ps on 2 pins; whole sign-off killed by OOM in drc and lvs; see runs/r14c_eco.rst
+r14c,eco,6_final (sealed),2520,0.079,0,-0.0018,0,,,,57.0,80858,"r14b's routed database after the hold ECO (flow/eco.tcl of 1aeb1d4: shift 115 cells at 0.05 ns margin; func 6 clock-slew and 26 hold buffers at 0.1 ns) and the keep-out ring fill of eeba3d9; router 0 violations; 0 antenna nets; hold met at slow and typical, -0.0018 ns at fast (1 endpoint); clock-pin slew 167.7 ps on 2 pins; whole sign-off killed by OOM in drc and lvs; see runs/r14c_eco.rst"
+r17,full (stopped),5_1_grt (stopped),2520,-2.48,-1511,-0.41,0,,,,,80858,"make signoff on a clean clone of 48e542b (PHY keep-out band below the centre): placed WNS -0.07 (TNS -1.75); tree +0.06 setup and +0.10 hold after its rounds; global route stopped by the flow with 6 gcells over capacity (GRT-0116) after 30 rounds; resumed in the same build folder with b30295d (100 rounds, no overflow after 39); -2.48 before the global-route repair, whose design step stalled at 72,000 of 116,218 nets; stopped; see runs/r17_run.rst"

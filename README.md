@@ -12,20 +12,20 @@ The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the latest
-measured figure, the run that made it and the commit of its inputs. Run r14c is r14b's routed database (the r10
-placement of the RTL of 0d5daed, the tree of 6c569f1 and the global-route repair of 55a6d3d) after the hold ECO of
-flow/eco.tcl (1aeb1d4, shift then func mode), finished with the flow of ed2eac9 and sealed and filled with the
-keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). Its whole sign-off was killed by the kernel's OOM killer in drc
-and lvs, after every other check except rtl had reported, so those two were started again on their own and rtl
-comes from the release run on the same database (runs/r14c_signoff_excerpt.txt); the rerun of drc and lvs had
-not ended at this landing. r14c is not a clean run: the
-clean `make signoff` of eeba3d9 (r15) was stopped at global route (runs/r15_clean_run.rst). Figures not measured
-on r14c name their run. The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
+measured figure, the run that made it and the commit of its inputs. Release 1.0 is built from run r14c: r14b's
+routed database (the r10 placement of the RTL of 0d5daed, the tree of 6c569f1 and the global-route repair of
+55a6d3d) after the hold ECO of flow/eco.tcl (1aeb1d4, shift then func mode), finished with the flow of ed2eac9 and
+sealed and filled with the keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). The r14c figures are those of its
+release run (`signoff run --release`, run alone, 78 minutes, runs/r14c_release_excerpt.txt) and of the project's
+own scripts where the table says so. r14c is not a clean run. The newest flow run, r17 (48e542b, resumed at
+global route with b30295d), has no routed database: it stalled in the design repair at global route
+(runs/r17_run.rst). Figures not measured on r14c name their run. The chip is one flat level, so its flat timing
+is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.079 ns, met in both modes at every corner (func slow; r14b +0.068) | r14c, 1aeb1d4 |
-| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns); r15's floorplan -0.11 ns (TNS -3.14 ns) | r10 placement, 0d5daed; r15, eeba3d9 |
+| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns); r17's floorplan -0.07 ns (TNS -1.75 ns); r15's -0.11 ns (TNS -3.14 ns) | r10 placement, 0d5daed; r17, 48e542b; r15, eeba3d9 |
 | Hold, slow, typical and fast corners, func | >= 0 | +0.068 and +0.017 ns at the slow and typical corners; -0.0018 ns at the fast corner (1 endpoint); not met (r14b -0.152, -0.127, -0.099) | r14c, 1aeb1d4 |
 | Hold, shift mode | >= 0 | +0.068 and +0.017 ns; -0.0018 ns at the fast corner (1 endpoint); not met; recovery met | r14c, 1aeb1d4 |
 | Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r14c, 6c569f1 |
@@ -39,22 +39,21 @@ on r14c name their run. The chip is one flat level, so its flat timing is the si
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS, and the whole sign-off of the best database, r14c,
-did not complete: the kernel's OOM killer stopped it after 57 minutes, while its drc and lvs ran beside a release
-run on the same database. Every other check except rtl had reported by then: lock, design, size, placement, bench,
-structure, coverage, crossings, grid, corners, macros, equiv, exceptions, sdc, constrained and mutants passed;
-antenna failed only on its pending row, since no net is left over the ratio (the row is removed); slack, clocks,
-electrical, parasitics, routing, gatesim, power and ir are open on the rows of signoff/pending. drc and lvs were
-started again on their own and had not ended when this commit landed, so r14c has no drc or lvs result; the
-release run, stopped for memory, passed rtl. No
-`--record` was written from r14c, so runs/signoff.csv still holds r14b's figures. The RTL was frozen at ccf5119;
-the one change since (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um
-with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+The design is **not signed off**. No run has given SIGNOFF PASS. The release run on r14c, the release 1.0
+database, ended with SIGNOFF FAIL: 21 checks passed (lock, design, placement, size, bench, structure, antenna,
+coverage, grid, crossings, macros, corners, mutants, exceptions, sdc, constrained, equiv, rtl, lvs with 25 of 25
+items, goals and record); slack, clocks, electrical, parasitics, routing and drc failed, and gatesim, power and ir
+could not build their bench, each on a row of signoff/pending, which the release bars count as failures. A whole
+sign-off without the release bars has not completed on r14c (the one run was killed by the OOM killer beside the
+first release run), so no `--record` was written from it and runs/signoff.csv still holds r14b's figures. No
+`make signoff` from a clean checkout has reached the routed chip: r15 and r17 both stalled in the design repair
+at global route. The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads'
+logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
-- Specification, interface and integration documents in doc/, with the design review table; a release note for
-  release 1.0 (doc/release.rst), whose release run has not completed.
+- Specification, interface and integration documents in doc/, with the design review table; the release note of
+  release 1.0 (doc/release.rst), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
@@ -86,25 +85,30 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 
-- `make signoff` from a clean checkout: r15 (eeba3d9) was stopped at global route at -5.30 ns. Its tree step
-  ended at -0.84 ns where r14's had +0.03 ns, and its hold rounds then strung 45-cell rebuffer chains (-3.64 ns);
-  the chains are now removed after those rounds too (r16: -0.73 ns at the tree's end), but global route read
-  -5.09 ns on r16 and the cause on r15's floorplan was not found (runs/r15_clean_run.rst).
+- `make signoff` from a clean checkout. r17 is `make signoff` on a clean clone of 48e542b, whose floorplan puts the
+  PHY keep-outs in the density band below the centre, since r15's band above it crowded the north SRAM column
+  (port 2's egress nets routed round way 0: -5.51 ns at global route on r16). r17 placed at -0.07 ns and ended its
+  tree step at +0.06 ns (hold +0.10 ns), against r15's -3.64 ns, and then stopped in global route with 6 gcells
+  over capacity after 30 rounds. Resumed at global route with b30295d (100 rounds, overflow left to the detailed
+  router), it routed with no overflow and read -2.48 ns before its repair, but the design repair made no progress
+  for 45 minutes, as on r15 and r16. A stack of the process showed the global router rerouting the changed nets
+  under each repeater that the repair puts on a long net; 112 nets of this floorplan have pins on both sides of a
+  PHY, straight across it, where no wire may pass. r17 was stopped there (runs/r17_run.rst).
 - Hold at the fast corner: one endpoint, u_core/g_ring[0].u_table/age_now[2] to u_core/g_port[1].u_egress/age_q[2],
   misses by 0.0018 ns in both modes on r14c; the ECO's own extraction read it 0.02 ns better.
 - Clock-pin slew at typical: 167.7 ps on 2 pins of u_core/g_port[1].u_egress (limit 150 ps; r14b 192.5 ps on 3);
   at the slow corner the worst clock pins read 287.1 ps, an SRAM clock pin the worst (scripts/clock_pin_slew.tcl).
 - Electrical: u_phy1/rx0_d_o[3] drives 216.6 fF against 200 fF on r14c's (r10's) placement; the flow now places
   the receive capture cells beside the PHY pins, which no routed database has yet.
-- drc: 4 density items (M2Fil.h and M3Fil.h in the two windows that hold most of a PHY) on r14b's GDS with the
-  ring fill; the PHY's own GDS must carry about 9.4% Metal2 and 10.2% Metal3 (doc/integration.rst, section 8.1);
-  r14c's drc had not completed at this landing.
+- drc: 4 density items on r14c (M2Fil.h and M3Fil.h in the two windows that hold most of a PHY, as on r14b's GDS
+  with the same ring fill); the PHY's own GDS must carry about 9.4% Metal2 and 10.2% Metal3 (doc/integration.rst,
+  section 8.1). The floorplans that split each keep-out between two windows (r15, r17) have no routed database.
 - 'tool:' rows: the sign-off builds its gate-level model of sg13g2_IOPadAnalog from the kit's Liberty function
   "(pad)", which reads 'assign n = n' on each analog rail, so the final netlist's gatesim, power and ir do not
   build (`make signoff-pads-open` stands in); routing's top_layer counts the 23 signal ports on the bond pads'
   TopMetal2 (`make check-routing-layers` stands in); the 16 lane nets are extracted only in part because their
   bond-pad pin is joined inside the kit's cells, so the lane pins read 200 ns of slew (`make check-lanes` stands in).
-- The release run (`signoff run --release`) did not complete (runs/r14c_release_excerpt.txt).
+- Release 1.0: its release run ended with SIGNOFF FAIL on the rows above (runs/r14c_release_excerpt.txt).
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
