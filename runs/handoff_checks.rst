@@ -138,3 +138,20 @@ The netlist with its slow SPEF and the func constraints reads the
 sign-off's r14c figures at the slow corner (setup +0.079 ns, hold
 +0.068 ns). The set was not built from a clean run, which does not exist
 yet (run record r15).
+
+5. Release 1.0: the set rebuilt from r14c
+-----------------------------------------
+
+Release 1.0 is built from r14c. The set was built a second time from the
+same results with the scripts of 6f2f227 (`make handoff-files` into a new
+build folder, 13:57 to 14:03 on 2026-12-26, beside other runs). Its lead
+check and read-back printed the same lines as in section 4 (LEADS PASS, 80
+leads and 71 pads; the abstract 3240 x 3240 um with 47 pins, 71 ports and
+120 obstructions; setup +0.079 ns and hold +0.068 ns for the netlist with
+its slow SPEF). Of its 24 files, 22 have the same SHA-256 as in section 4.
+The two that differ are the hand-off README, whose commit line names the
+commit of the scripts (6f2f227 against ed2eac9), and the PHY's abstract
+GDS, which differs in 12 bytes, the time stamps of its library and cell
+headers. scripts/gen_phy_gds.py now writes no time stamps, so that the
+same LEF gives the same bytes (two runs in a row compared equal with cmp);
+a set built with it has not been made from r14c.

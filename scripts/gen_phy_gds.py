@@ -85,6 +85,9 @@ def main():
     args.output.parent.mkdir(parents=True, exist_ok=True)
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    # No time stamps in the library and cell headers, so that the same LEF
+    # gives the same bytes (and the hand-off manifest the same sum)
+    options.gds2_write_timestamps = False
     layout.write(str(args.output), options)
     count = sum(len(shapes) for shapes in pins.values())
     print(f"{args.output}: {MACRO} {width:g} x {height:g} um, {len(pins)} pins, {count} shapes")
