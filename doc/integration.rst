@@ -279,9 +279,12 @@ scripts/check_phy_arcs.tcl     OpenSTA check of the receive window and the trans
 7.1 Abstract
 ------------
 
-The macro is 600 x 450 um. u_phy1 is placed at (360, 1391.04) um and u_phy2,
-mirrored, at (2280, 1391.04) um, each with its pad-facing edge on the core
-edge. The pins of the abstract are listed below (coordinates in the macro's
+The macro is 600 x 450 um. In release 1.0 (r14c) u_phy1 is placed at (360,
+1391.04) um and u_phy2, mirrored, at (2280, 1391.04) um, each with its
+pad-facing edge on the core edge. The flow since 48e542b places both at y
+1171.8 um, in the density band below the centre (Lockyer-QBOX
+specification, section 11.2), which lengthens the longest lane from 426.9
+to 646.1 um (phy1_tx1n and phy2_tx1n); no release is built from it yet. The pins of the abstract are listed below (coordinates in the macro's
 own frame, pad-facing edge at x 0).
 
 =====================================  =========  ==========================================
@@ -480,8 +483,10 @@ count each pending row as a failure. r14c is not a clean build, because its
 placement is that of r10 and its PHYs stand centred in height. The newest
 flow run, r17 (b30295d), places the PHYs in the density band below the
 centre; it was resumed at global route in its build folder and is not a
-clean run either (run record "r17: make signoff from a clean clone, resumed
-at global route"). The kit's extra DRC rules were not run: the release run
+clean run either, and it stalled in the design repair there; r18, a clean
+clone of bec41da, passed that repair and was in detailed routing when these
+notes landed (run record "r17: make signoff from a clean clone, resumed at
+global route", section 5). The kit's extra DRC rules were not run: the release run
 leaves them out for a design of over 10,000 cells, and their general
 partition ran for over 2 h 20 min on r10 without ending.
 

@@ -89,8 +89,8 @@ Hold, slow, typical and fast corners       >= 0                +0.068 ns slow, +
                                                                -0.0018 ns fast on 1 endpoint, in
                                                                both modes, not met (r14c)
 Core clock insertion from the PHY pin      <= 3.0 ns           1.971 ns (r14c, own check)
-Cross-ring latency                         <= 12 core cycles   11 (r14b sign-off bench)
-Line rate, minimum frames, all four ports  100%                100 (r14b sign-off bench)
+Cross-ring latency                         <= 12 core cycles   11 (r14c release run)
+Line rate, minimum frames, all four ports  100%                100 (r14c release run)
 Starting utilization                       53%                 53.0% after placement (r08), 57.0%
                                                                final (r14c)
 Static IR drop, core rails                 <= 3%               0.79% VDD, 0.75% VSS at 370.0 mW
@@ -172,9 +172,6 @@ bench or the hand-off, and were not changed for this release.
   stale-crossing drop. The pipeline model has two sets against 256, and two
   of the message runs are cut down to one copy of the second key (run record
   "Model runs of the forwarding protocol", section 3).
-* The locked planned size (62,000 cells) differs from the specification's
-  estimate of about 31,000 cells. The frozen synthesis has 80,858 logic
-  cells at DESC_DEPTH 4.
 * The PHY views (abstract, Liberty, simulation model and abstract GDS) are
   the chip team's own, written from the specification's figures. The chip
   must be checked again with the analog team's views (integration notes,
@@ -220,7 +217,9 @@ The following were not run or did not complete on r14c:
 * A clean ``make signoff``. r15 (eeba3d9) was stopped at global route at
   -5.30 ns; r17 (48e542b) was stopped by the flow at global route with 6
   gcells of overflow and resumed in the same build folder with b30295d, so
-  it is not a clean run either. r14c carries none of the placement and tree
+  it is not a clean run either, and stalled in the design repair there.
+  r18 (a clean clone of bec41da) passed that repair at -0.23 ns and was in
+  detailed routing when this note landed. r14c carries none of the placement and tree
   fixes of 1aeb1d4, and its two ECO steps were started by hand on a copy of
   the database with the eco.tcl of 1aeb1d4.
 * The kit's extra DRC rules: the release run leaves them out for a design of

@@ -22,8 +22,8 @@ r15 and r16 placed the PHYs in the density band above the centre (y
 1572.48 um). The SRAM column north of the PHY holds way 0, the status SRAM
 and an egress buffer, and the one south of it way 1 and an egress buffer,
 so the channel between the status SRAM and the north egress buffer shrank
-from 385 um (r14, PHYs centred at 1391.04 um) to 204 um. A placement of
-r16's tree database shows where port 2's egress logic went: the cells of
+from 385 um (r14, PHYs centred at 1391.04 um) to 204 um. r16's tree
+database shows where port 2's egress logic went: the cells of
 its worst path lie at x 2216 to 2431 um and y 2071 to 2525 um, on both
 sides of way 0 of table 2 (y 2143.26 to 2262.04 um, x 2095.52 um to the
 core edge), in the 80 um strip below it and the 100 um strip above it. The
@@ -52,17 +52,16 @@ and tree against placement parasitics, global route against global-route
 parasitics), beside r14 (r10's placement, PHYs centred) and r15 (band above
 the centre).
 
-=================================  ==================  ===================  ====================
-Stage                              r14 (r10 placement) r15                  r17
-=================================  ==================  ===================  ====================
-Placement, after its repair        -0.04 ns, TNS -0.54 -0.11 ns, TNS -3.14  -0.07 ns, TNS -1.75
-Tree, before repair                -1.35 ns            -1.42 ns             -1.43 ns
-Tree, after setup round 1          -0.05 ns            -0.84 ns             -0.03 ns, TNS -0.05
-Tree, after both setup rounds      +0.03 ns            -0.835 ns            +0.10 ns
-Tree, after the hold rounds        +0.08 ns            -3.64 ns             +0.06 ns, hold +0.10
-Global route, before its repair    -1.48 ns, TNS -1221 -5.30 ns, TNS -3116  -2.48 ns, TNS -1511,
-                                   (r14b)                                   hold -0.41
-=================================  ==================  ===================  ====================
+===============================  ==========================  ===================  ===============================
+Stage                            r14 (r10 placement)         r15                  r17
+===============================  ==========================  ===================  ===============================
+Placement, after its repair      -0.04 ns, TNS -0.54         -0.11 ns, TNS -3.14  -0.07 ns, TNS -1.75
+Tree, before repair              -1.35 ns                    -1.42 ns             -1.43 ns
+Tree, after setup round 1        -0.05 ns                    -0.84 ns             -0.03 ns, TNS -0.05
+Tree, after both setup rounds    +0.03 ns                    -0.835 ns            +0.10 ns
+Tree, after the hold rounds      +0.08 ns                    -3.64 ns             +0.06 ns, hold +0.10
+Global route, before its repair  -1.48 ns, TNS -1221 (r14b)  -5.30 ns, TNS -3116  -2.48 ns, TNS -1511, hold -0.41
+===============================  ==========================  ===================  ===============================
 
 The tree step of r17 removed 211 and then 16 chained rebuffer cells after
 its setup rounds and 0 and 17 after its hold rounds, and its setup rounds
@@ -132,3 +131,53 @@ moved once, legalized, and then moved the 31 cells that the legalizer had
 spread back into the shadow without legalizing them again; its global
 route read 0.31 ns worse than the unmoved database. Why it reads worse was
 not traced.
+
+5. r18: the fixes from a clean clone
+------------------------------------
+
+Run r18 is `make signoff FLOW_CORES=12` on a clean clone of bec41da with an
+empty build folder (/var/cache/qbox/r18), started at 13:53. bec41da adds
+flow/phy_shadow.tcl, which moves the buffers, inverters and delay cells of
+nets across a PHY beyond its core-facing edge (after the placement's
+fanout trees, after its setup repair, at the end of the tree step and
+before global route, each time legalized), and lowers the global router's
+congestion rounds to 5 for the design repair at global route.
+
+===================================  ====================  =====================
+Stage                                r17                   r18
+===================================  ====================  =====================
+Nets across a PHY moved              -                     placement 70 (61, 8
+(cells moved per pass)                                     and 1 cells), tree
+                                                           61 (146, 4, 0), before
+                                                           global route 6 (8, 2,
+                                                           0)
+Crossing nets left with no buffer    -                     12 after placement, 1
+                                                           after the tree
+Placement, after its repair          -0.07 ns, TNS -1.75   -0.07 ns, TNS -1.75
+Tree, after both setup rounds        +0.10 ns              +0.01 ns
+Tree, end of step                    +0.06 ns, hold +0.10  -0.07 ns, hold +0.10
+Global route: rounds to no overflow  39 (of 100)           15 (of 100)
+Global route: wire                   9.43 m                9.48 m
+Global route, before its repair      -2.48 ns, TNS -1511,  -1.91 ns, TNS -1362,
+                                     hold -0.41            hold -0.08
+Design repair at global route        stalled at 72,000 of  27 min: 119 resized,
+                                     116,218 nets after    285 buffers in 350
+                                     70 min; stopped       nets; then -1.31 ns
+Setup repair at global route         not reached           -0.121 ns at its end;
+                                                           -0.23 ns, TNS -2.49
+                                                           after rerouting
+Hold repair, antenna rounds          not reached           hold -0.15 ns
+                                                           (global-route
+                                                           parasitics); setup
+                                                           -0.23 ns after the
+                                                           antenna rounds
+Global-route stage                   -                     54 min 33 s
+===================================  ====================  =====================
+
+At the same point r14b read -0.17 ns (TNS -1.73 ns) and -0.25 ns of hold,
+and routed to +0.068 ns of setup. Detailed routing of r18 started at 15:33;
+what follows it (the hold ECO, finishing, the sign-off and the own checks)
+had not run when this record landed.
+
+The 12 nets left after placement join registers and logic on both sides of
+a PHY with no buffer between them; 1 is left after the tree.

@@ -17,9 +17,9 @@ routed database (the r10 placement of the RTL of 0d5daed, the tree of 6c569f1 an
 55a6d3d) after the hold ECO of flow/eco.tcl (1aeb1d4, shift then func mode), finished with the flow of ed2eac9 and
 sealed and filled with the keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). The r14c figures are those of its
 release run (`signoff run --release`, run alone, 78 minutes, runs/r14c_release_excerpt.txt) and of the project's
-own scripts where the table says so. r14c is not a clean run. The newest flow run, r17 (48e542b, resumed at
-global route with b30295d), has no routed database: it stalled in the design repair at global route
-(runs/r17_run.rst). Figures not measured on r14c name their run. The chip is one flat level, so its flat timing
+own scripts where the table says so. r14c is not a clean run. The newer flow runs have no routed database yet:
+r17 (48e542b, resumed at global route with b30295d) stalled in the design repair at global route, and r18 (a
+clean clone of bec41da) passed that repair and was in detailed routing at this landing (runs/r17_run.rst). Figures not measured on r14c name their run. The chip is one flat level, so its flat timing
 is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
@@ -29,8 +29,8 @@ is the sign-off's own timing of that level.
 | Hold, slow, typical and fast corners, func | >= 0 | +0.068 and +0.017 ns at the slow and typical corners; -0.0018 ns at the fast corner (1 endpoint); not met (r14b -0.152, -0.127, -0.099) | r14c, 1aeb1d4 |
 | Hold, shift mode | >= 0 | +0.068 and +0.017 ns; -0.0018 ns at the fast corner (1 endpoint); not met; recovery met | r14c, 1aeb1d4 |
 | Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r14c, 6c569f1 |
-| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r14b sign-off bench |
-| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r14b sign-off bench |
+| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r14c release run (r14b sign-off: 11) |
+| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r14c release run (r14b sign-off: 100) |
 | Starting utilization | 53% | 53.0% after placement; 57.0% final | r08, r14c |
 | Static IR drop, core rails | <= 3% | 0.79% on VDD, 0.75% on VSS, at 370.0 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | r14c, ed2eac9 |
 | Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r14c, 6c569f1 |
@@ -47,7 +47,7 @@ could not build their bench, each on a row of signoff/pending, which the release
 sign-off without the release bars has not completed on r14c (the one run was killed by the OOM killer beside the
 first release run), so no `--record` was written from it and runs/signoff.csv still holds r14b's figures. No
 `make signoff` from a clean checkout has reached the routed chip: r15 and r17 both stalled in the design repair
-at global route. The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads'
+at global route, and r18 (bec41da), which passed it, was in detailed routing at this landing. The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads'
 logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
@@ -93,7 +93,12 @@ Open (each stands in signoff/pending with its figure):
   router), it routed with no overflow and read -2.48 ns before its repair, but the design repair made no progress
   for 45 minutes, as on r15 and r16. A stack of the process showed the global router rerouting the changed nets
   under each repeater that the repair puts on a long net; 112 nets of this floorplan have pins on both sides of a
-  PHY, straight across it, where no wire may pass. r17 was stopped there (runs/r17_run.rst).
+  PHY, straight across it, where no wire may pass, and route to about 2 mm. r17 was stopped there. r18, a clean
+  clone of bec41da, moves the buffers of such nets beyond the PHY's core-facing edge (flow/phy_shadow.tcl) and
+  gives the design repair 5 congestion rounds: its global route read -1.91 ns before the repair and -0.23 ns
+  (TNS -2.49 ns, hold -0.15 ns) after it, in 54 minutes (r14b at the same point: -0.17 ns), and its detailed
+  routing was running when this commit landed. No clean run has yet reached the routed chip
+  (runs/r17_run.rst).
 - Hold at the fast corner: one endpoint, u_core/g_ring[0].u_table/age_now[2] to u_core/g_port[1].u_egress/age_q[2],
   misses by 0.0018 ns in both modes on r14c; the ECO's own extraction read it 0.02 ns better.
 - Clock-pin slew at typical: 167.7 ps on 2 pins of u_core/g_port[1].u_egress (limit 150 ps; r14b 192.5 ps on 3);
@@ -130,9 +135,10 @@ shift simulation. It passed on a clean clone of 1b3bb5a in 30 minutes (function 
 run 3.4, scan shift 2.7), run with 4 flow threads at low priority beside a flow run and two sign-off runs on the
 15-core machine; with the machine to itself and 8 threads it took 28 minutes (7eb1c81). It passed again on a clean clone of 2474db1
 (which added the lane and routing-layer checks and changed the placement check's scan-chain-head item) in 31
-minutes beside a flow run and a timing ECO, and on a clean clone of 01e8beb in 29.5 minutes (function group 6.7,
-placement 16.7, early run 3.0, scan shift 2.5) beside a sign-off run; later commits change only documents and run
-records.
+minutes beside a flow run and a timing ECO, on a clean clone of 01e8beb in 29.5 minutes (function group 6.7,
+placement 16.7, early run 3.0, scan shift 2.5) beside a sign-off run, on a clean clone of 48e542b (the PHY band
+below the centre) in 27.5 minutes, and on a clean clone of 66b745d in 30.2 minutes (function group 6.2, placement
+17.5, early run 3.3, scan shift 2.6) beside a flow run; later commits change only documents and run records.
 
 Other targets:
 
