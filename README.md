@@ -47,8 +47,8 @@ could not build their bench, each on a row of signoff/pending, which the release
 sign-off without the release bars has not completed on r14c (the one run was killed by the OOM killer beside the
 first release run), so no `--record` was written from it and runs/signoff.csv still holds r14b's figures. No
 `make signoff` from a clean checkout has reached the routed chip: r15 and r17 both stalled in the design repair
-at global route, and r18 (bec41da), which passed it, was in detailed routing at this landing. The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads'
-logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+at global route, and r18 (bec41da), which passed it, was in detailed routing at this landing. The RTL was
+frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
@@ -68,8 +68,8 @@ Closed:
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
   below the taps; insertion 1.971 ns against 3.0 ns; shift-mode port skew within 1.2 ns.
 - Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn and routed, the
-  kit's seal ring and the own fill (runs/gds_finish.rst); on r14b the kit's main DRC deck found nothing and lvs
-  passed all 25 items.
+  kit's seal ring and the own fill (runs/gds_finish.rst); on r14c the kit's main DRC deck found nothing beyond the
+  density items below and lvs passed all 25 items (release run).
 - The 16 lanes in the sealed GDS, each continuous from its PHY pin to one bond pad (`make check-lanes`), and no
   signal wiring on TopMetal1 or TopMetal2 (`make check-routing-layers`), both in `make own-checks`, each shown
   failing on a broken copy (runs/closure_checks.rst).
@@ -120,7 +120,9 @@ Open (each stands in signoff/pending with its figure):
   same cycle count one drop; the chip bench tests the built DESC_DEPTH (4) only; six mutants survive
   (runs/bench_mutants.rst); between a test-mode shift and the following reset the bench does not judge the
   transmit outputs, which carry scan state (doc/interface.rst, section 2.3); two root buffers of the transmit trees
-  (clkbuf_0 of g_port[0] and g_port[2]) drive no load once tx_clk_i moves to a leaf.
+  (clkbuf_0 of g_port[0] and g_port[2]) drive no load once tx_clk_i moves to a leaf. In the current flow's
+  floorplan (PHYs at y 1171.8 um) the longest lane is 646.1 um (426.9 um on r14), and after placement 12 nets with
+  no buffer still join cells on both sides of a PHY (1 after the tree), which global routing takes round the PHY.
 
 ## Building and testing
 
