@@ -175,9 +175,14 @@ Global-route stage                   -                     54 min 33 s
 ===================================  ====================  =====================
 
 At the same point r14b read -0.17 ns (TNS -1.73 ns) and -0.25 ns of hold,
-and routed to +0.068 ns of setup. Detailed routing of r18 started at 15:33;
-what follows it (the hold ECO, finishing, the sign-off and the own checks)
-had not run when this record landed.
+and routed to +0.068 ns of setup. Detailed routing of r18 started at 15:33
+and its first pass ended at 0 violations after 22 iterations (30,318 after
+the first, 219 after the fourth, 18 after the twelfth) at about 16:18. The
+antenna check then found 30 nets over the ratio, and the antenna rounds and
+their rerouting were running when this record landed. What follows (the
+hold ECO, finishing, the sign-off and the own checks) had not run; the run
+ends with this session, so r18 gives no routed timing, no sign-off and no
+record.
 
 The 12 nets left after placement join registers and logic on both sides of
 a PHY with no buffer between them; 1 is left after the tree.

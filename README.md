@@ -19,7 +19,8 @@ sealed and filled with the keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). Th
 release run (`signoff run --release`, run alone, 78 minutes, runs/r14c_release_excerpt.txt) and of the project's
 own scripts where the table says so. r14c is not a clean run. The newer flow runs have no routed database yet:
 r17 (48e542b, resumed at global route with b30295d) stalled in the design repair at global route, and r18 (a
-clean clone of bec41da) passed that repair and was in detailed routing at this landing (runs/r17_run.rst). Figures not measured on r14c name their run. The chip is one flat level, so its flat timing
+clean clone of bec41da) passed that repair and was in the antenna rounds of detailed routing at this landing
+(runs/r17_run.rst). Figures not measured on r14c name their run. The chip is one flat level, so its flat timing
 is the sign-off's own timing of that level.
 
 | Target | Limit | Measured | Run, commit |
@@ -47,7 +48,8 @@ could not build their bench, each on a row of signoff/pending, which the release
 sign-off without the release bars has not completed on r14c (the one run was killed by the OOM killer beside the
 first release run), so no `--record` was written from it and runs/signoff.csv still holds r14b's figures. No
 `make signoff` from a clean checkout has reached the routed chip: r15 and r17 both stalled in the design repair
-at global route, and r18 (bec41da), which passed it, was in detailed routing at this landing. The RTL was
+at global route, and r18 (bec41da), which passed it, was in its antenna rounds after detailed routing at this
+landing. The RTL was
 frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
@@ -96,9 +98,9 @@ Open (each stands in signoff/pending with its figure):
   PHY, straight across it, where no wire may pass, and route to about 2 mm. r17 was stopped there. r18, a clean
   clone of bec41da, moves the buffers of such nets beyond the PHY's core-facing edge (flow/phy_shadow.tcl) and
   gives the design repair 5 congestion rounds: its global route read -1.91 ns before the repair and -0.23 ns
-  (TNS -2.49 ns, hold -0.15 ns) after it, in 54 minutes (r14b at the same point: -0.17 ns), and its detailed
-  routing was running when this commit landed. No clean run has yet reached the routed chip
-  (runs/r17_run.rst).
+  (TNS -2.49 ns, hold -0.15 ns) after it, in 54 minutes (r14b at the same point: -0.17 ns); its first detailed
+  route ended at 0 violations after 22 iterations, and its antenna rounds (30 nets over the ratio) were running when
+  this commit landed. No clean run has yet reached the finished chip or its sign-off (runs/r17_run.rst).
 - Hold at the fast corner: one endpoint, u_core/g_ring[0].u_table/age_now[2] to u_core/g_port[1].u_egress/age_q[2],
   misses by 0.0018 ns in both modes on r14c; the ECO's own extraction read it 0.02 ns better.
 - Clock-pin slew at typical: 167.7 ps on 2 pins of u_core/g_port[1].u_egress (limit 150 ps; r14b 192.5 ps on 3);
