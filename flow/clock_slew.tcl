@@ -120,3 +120,84 @@ proc ::clock_slew_buffers { limit prefix } {
     $prefix $count [dict size $by_net] $worst_spread]
   return $count
 }
+
+# Clock nets over the kit's Liberty fanout limit of 8. The tree builder
+# gave the SPI clock's tree (65 sinks in a 135 x 190 um patch) a root
+# buffer, clkbuf_0__080716_, that drives all 16 of its leaf-level buffers
+# directly (r18 and r20 tree databases), since its H-tree put no buffer on
+# segments that short, and the sign-off's electrical check failed on its 16
+# loads. Each such net's loads are split into groups of at most 8, nearest
+# first from a seed (the load farthest from the driver), and each group
+# gets a buffer at its centre, so that every branch gets one more level.
+proc ::clock_fanout_split { prefix } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" } {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    if { [llength $loads] <= 8 } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set net_name [$net getName]
+    while { [llength $loads] > 0 } {
+      set seed {}
+      set seed_distance -1
+      foreach entry $loads {
+        lassign $entry iterm x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if { $distance > $seed_distance } {
+          set seed $entry
+          set seed_distance $distance
+        }
+      }
+      lassign $seed seed_iterm seed_x seed_y
+      set near {}
+      foreach entry $loads {
+        lassign $entry iterm x y
+        lappend near [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $entry]
+      }
+      set members {}
+      foreach item [lrange [lsort -real -index 0 $near] 0 7] {
+        lappend members [lindex $item 1]
+      }
+      set pins {}
+      set xs 0.0
+      set ys 0.0
+      foreach entry $members {
+        lassign $entry iterm x y
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if { [llength $pin] != 1 } {
+          utl::error FLW 95 "clock_fanout_split: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend pins $pin
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        set at [lsearch -exact $loads $entry]
+        set loads [lreplace $loads $at $at]
+      }
+      set n [llength $pins]
+      set location [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]]
+      puts [format "%s: clock net %s: %d loads, a buffer for %d at %.1f %.1f" $prefix $net_name \
+        [expr {[llength $loads] + $n}] $n {*}$location]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins $pins \
+        -location $location -buffer_name ${prefix}_clksplit_$count -net_name ${prefix}_clksplitnet_$count
+      incr count
+    }
+  }
+  puts "$prefix: $count clock buffers for clock nets over 8 loads"
+  return $count
+}

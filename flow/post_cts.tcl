@@ -87,7 +87,9 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
-# Clock pins over the sign-off's 150 ps, applied at the slow corner
+# Clock nets over the fanout limit of 8 (flow/clock_slew.tcl), then clock
+# pins over the sign-off's 150 ps, applied at the slow corner
+::clock_fanout_split post_cts
 ::clock_slew_buffers 0.15 post_cts
 detailed_placement
 estimate_parasitics -placement
