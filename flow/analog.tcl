@@ -169,48 +169,121 @@ foreach {phy index} {u_phy1 1 u_phy2 2} {
 # Strap shapes
 # ----------------------------------------------------------------------------
 
-# Every pad is joined to the PHY pin port nearest to it. Of the two pads on
-# one side of the PHY, the farther one takes the outer column and reaches the
-# lower (upper) port, so the two L-shaped straps nest without crossing.
+# The straps run on TopMetal2 alone, so they must nest. Of a PHY's two
+# rails, the outer rail is the one whose pads lie beyond the other's on both
+# sides (avss, whose pads are the lowest and the highest of the four); its
+# straps take the outer column and the inner rail's the inner one. The inner
+# rail takes the one port of its pin that keeps its column shortest (inside
+# its pads' span where there is one), and the outer rail the port of its pin
+# nearest to its pads that lies outside the inner column's span, so that the
+# outer straps' jogs at their pads and their branch to the port pass the
+# inner column where it is not. Both pads of a rail join that one port.
+# The earlier rule (each pad to its nearest port, the farther pad of a side
+# on the outer column) nested only where both ports of a side lay beyond its
+# pads: with the PHY keep-out band below the centre (u_phy1 at y 1171.8 um),
+# u_pad_phy1_avdd0 (y 1330 to 1410 um) lies beside the PHY, its strap came
+# down to the lower avdd port (y 1176.8 um) across the avss strap going up
+# to the avss port above it, and r20's sign-off found the two shorts.
 array unset analog_rects
+proc port_centre { box } {
+  return [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+}
 set straps {}
-foreach rail $rails {
-  lassign $rail net phy pin pads
-  set ports [pin_boxes [$phy findITerm $pin] TopMetal2]
-  if { [llength $ports] != 2 } {
-    utl::error FLW 44 "Analog supply: [$phy getName]/$pin has [llength $ports] TopMetal2 ports, not 2"
-  }
-  foreach pad $pads {
-    set port_box [lindex [pin_boxes [$pad findITerm pad] Metal2] end]
-    set pad_centre [expr {([lindex $port_box 1] + [lindex $port_box 3]) / 2}]
-    set best ""
-    foreach port $ports {
-      set distance [expr {abs(([lindex $port 1] + [lindex $port 3]) / 2 - $pad_centre)}]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $port
-        set best_distance $distance
-      }
+foreach phy_name {u_phy1 u_phy2} {
+  set phy_rails {}
+  foreach rail $rails {
+    if { [[lindex $rail 1] getName] eq $phy_name } {
+      lappend phy_rails $rail
     }
-    lappend straps [list $net $phy $pad $port_box $best $best_distance]
   }
+  if { [llength $phy_rails] != 2 } {
+    utl::error FLW 48 "Analog supply: $phy_name has [llength $phy_rails] rails, not 2"
+  }
+  # Pad spans (y) of each rail
+  set span_of {}
+  foreach rail $phy_rails {
+    lassign $rail net phy pin pads
+    set lo {}
+    set hi {}
+    foreach pad $pads {
+      set box [lindex [pin_boxes [$pad findITerm pad] Metal2] end]
+      set lo [expr {$lo eq "" ? [lindex $box 1] : min($lo, [lindex $box 1])}]
+      set hi [expr {$hi eq "" ? [lindex $box 3] : max($hi, [lindex $box 3])}]
+    }
+    lappend span_of [list $lo $hi]
+  }
+  lassign $span_of span_a span_b
+  if { [lindex $span_a 0] < [lindex $span_b 0] && [lindex $span_a 1] > [lindex $span_b 1] } {
+    set outer_rail [lindex $phy_rails 0]
+    set inner_rail [lindex $phy_rails 1]
+    set inner_span $span_b
+  } elseif { [lindex $span_b 0] < [lindex $span_a 0] && [lindex $span_b 1] > [lindex $span_a 1] } {
+    set outer_rail [lindex $phy_rails 1]
+    set inner_rail [lindex $phy_rails 0]
+    set inner_span $span_a
+  } else {
+    utl::error FLW 49 "Analog supply: neither rail of $phy_name has its pads beyond the other's on both sides"
+  }
+  # Inner rail: the port that keeps its column shortest
+  lassign $inner_rail inner_net inner_phy inner_pin inner_pads
+  set inner_ports [pin_boxes [$inner_phy findITerm $inner_pin] TopMetal2]
+  if { [llength $inner_ports] != 2 } {
+    utl::error FLW 44 "Analog supply: $phy_name/$inner_pin has [llength $inner_ports] TopMetal2 ports, not 2"
+  }
+  set inner_port {}
+  foreach port $inner_ports {
+    set lo [expr {min([lindex $inner_span 0], [lindex $port 1])}]
+    set hi [expr {max([lindex $inner_span 1], [lindex $port 3])}]
+    if { $inner_port eq "" || $hi - $lo < $column_length } {
+      set inner_port $port
+      set column_length [expr {$hi - $lo}]
+      set column_span [list $lo $hi]
+    }
+  }
+  # Outer rail: the port nearest its pads outside the inner column's span
+  lassign $outer_rail outer_net outer_phy outer_pin outer_pads
+  set outer_ports [pin_boxes [$outer_phy findITerm $outer_pin] TopMetal2]
+  if { [llength $outer_ports] != 2 } {
+    utl::error FLW 44 "Analog supply: $phy_name/$outer_pin has [llength $outer_ports] TopMetal2 ports, not 2"
+  }
+  set space [um $wide_space]
+  set outer_port {}
+  foreach port $outer_ports {
+    if { [lindex $port 3] + $space > [lindex $column_span 0] && [lindex $port 1] - $space < [lindex $column_span 1] } {
+      continue
+    }
+    set distance {}
+    foreach pad $outer_pads {
+      set box [lindex [pin_boxes [$pad findITerm pad] Metal2] end]
+      set d [expr {abs([port_centre $port] - [port_centre $box])}]
+      set distance [expr {$distance eq "" ? $d : min($distance, $d)}]
+    }
+    if { $outer_port eq "" || $distance < $outer_distance } {
+      set outer_port $port
+      set outer_distance $distance
+    }
+  }
+  if { $outer_port eq "" } {
+    utl::error FLW 45 "Analog supply: no port of $phy_name/$outer_pin lies outside the $inner_pin column"
+  }
+  foreach pad $outer_pads {
+    set box [lindex [pin_boxes [$pad findITerm pad] Metal2] end]
+    if { [lindex $box 3] + $space > [lindex $column_span 0] && [lindex $box 1] - $space < [lindex $column_span 1] } {
+      utl::error FLW 45 "Analog supply: pad [$pad getName] lies beside the $inner_pin column"
+    }
+    lappend straps [list $outer_net $outer_phy $pad $box $outer_port $outer_column]
+  }
+  foreach pad $inner_pads {
+    set box [lindex [pin_boxes [$pad findITerm pad] Metal2] end]
+    lappend straps [list $inner_net $inner_phy $pad $box $inner_port $inner_column]
+  }
+  utl::info FLW 50 [format "Analog supply: %s: %s on the outer column to its port at y %.2f um, %s on the inner column to y %.2f um" \
+    $phy_name [$outer_net getName] [expr {[lindex $outer_port 1] / double($dbu)}] \
+    [$inner_net getName] [expr {[lindex $inner_port 1] / double($dbu)}]]
 }
 
 foreach strap $straps {
-  lassign $strap net phy pad port_box phy_port distance
-  set pad_centre [expr {([lindex $port_box 1] + [lindex $port_box 3]) / 2}]
-  set phy_centre [expr {([[$phy getBBox] yMin] + [[$phy getBBox] yMax]) / 2}]
-  set column $inner_column
-  foreach other $straps {
-    set other_pad [lindex $other 2]
-    set other_box [lindex $other 3]
-    set other_centre [expr {([lindex $other_box 1] + [lindex $other_box 3]) / 2}]
-    if { $other_pad ne $pad && [lindex $other 1] eq $phy
-         && ($other_centre - $phy_centre) * ($pad_centre - $phy_centre) > 0
-         && [lindex $other 5] < $distance } {
-      set column $outer_column
-      set inner_port [lindex $other 4]
-    }
-  }
+  lassign $strap net phy pad port_box phy_port column
   lassign [pad_side $pad] edge direction
   set swire [odb::dbSWire_create $net ROUTED]
   set name [$pad getName]
@@ -238,10 +311,6 @@ foreach strap $straps {
   if { $column eq $outer_column } {
     lassign [across $edge $direction [list [lindex $outer_column 0] $stack_end]] x0 x1
     add_rect $swire TopMetal2 $x0 $pad_y0 $x1 $pad_y1
-    set gap [expr {min(abs($port_y0 - [lindex $inner_port 3]), abs([lindex $inner_port 1] - $port_y1))}]
-    if { $gap < [um $wide_space] } {
-      utl::error FLW 45 "Analog supply: ports of $name and its inner neighbour are [expr {$gap / double($dbu)}] um apart"
-    }
   }
 
   # Branch over the core ring to the PHY port, on TopMetal2 only
