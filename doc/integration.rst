@@ -83,8 +83,17 @@ to macro pin to 2% (24 mV).
 Each analog pad feeds its PHY pin through a via stack from the pad's Metal2
 port to TopMetal2 and a TopMetal2 strap that crosses the core ring's
 TopMetal1 side without a via. The avss straps take the outer column, so the
-two straps of one side nest. Their sizes are given below (run record "PHY
-analog supply straps").
+straps nest. With the PHY in the keep-out band below the centre (PHY at
+y 1171.8 um), the avdd0 pad lies beside the PHY between its ports, so both
+avdd pads join the upper avdd port (y 1606.8 um on PHY1) on the inner column
+and both avss pads the lower avss port (y 1196.8 um) on the outer column,
+which passes the inner column only below it and above it (flow/analog.tcl).
+The earlier assignment, each pad to its nearest port, crossed the avdd strap
+over the avss strap on TopMetal2 in this floorplan (two shorts in the
+sign-off of run r20); the new one was checked on the grid step's database
+(no TopMetal2 short or spacing miss, 8.85 mV of avss drop) and has not yet
+been through a whole flow run. The sizes below are those of the earlier
+straps (run record "PHY analog supply straps").
 
 ==========================  ==========  ===========
 Part                        Width (um)  Path (ohm)

@@ -19,3 +19,4 @@ r16,global_route,5_1_grt (stopped),2520,-5.09,-1714,-0.05,,,,,,80858,tree and gl
 r14c,eco,6_final (sealed),2520,0.079,0,-0.0018,0,,,,57.0,80858,"r14b's routed database after the hold ECO (flow/eco.tcl of 1aeb1d4: shift 115 cells at 0.05 ns margin; func 6 clock-slew and 26 hold buffers at 0.1 ns) and the keep-out ring fill of eeba3d9; router 0 violations; 0 antenna nets; hold met at slow and typical, -0.0018 ns at fast (1 endpoint); clock-pin slew 167.7 ps on 2 pins; whole sign-off killed by OOM in drc and lvs; see runs/r14c_eco.rst"
 r17,full (stopped),5_1_grt (stopped),2520,-2.48,-1511,-0.41,0,,,,,80858,"make signoff on a clean clone of 48e542b (PHY keep-out band below the centre): placed WNS -0.07 (TNS -1.75); tree +0.06 setup and +0.10 hold after its rounds; global route stopped by the flow with 6 gcells over capacity (GRT-0116) after 30 rounds; resumed in the same build folder with b30295d (100 rounds, no overflow after 39); -2.48 before the global-route repair, whose design step stalled at 72,000 of 116,218 nets; stopped; see runs/r17_run.rst"
 r18,full (running),5_1_grt,2520,-0.23,-2.49,-0.15,0,,,,,80858,"make signoff on a clean clone of bec41da (buffers of nets across a PHY moved beyond its core-facing edge; 5 congestion rounds in the design repair at global route): placed -0.07 (TNS -1.75); tree -0.07 (hold +0.10); global route -1.91 before its repair (15 rounds to no overflow), design repair 27 min, -0.23 (TNS -2.49) and hold -0.15 after the repair; first detailed route 0 violations after 22 iterations, antenna rounds (30 nets) running at this landing; see runs/r17_run.rst section 5"
+r20,full,6_final (sealed),2520,-0.291,-0.59,0.068,0,2,,2063882,57.4,80707,"make signoff on a clean clone of 0cf8ce1 (clock-slew buffers by sink cluster), no hand step: placed -0.07 (TNS -1.75); tree -0.07 (hold +0.10); global route -1.79 before and -0.43 (TNS -3.98) after its repair; router 0 violations after 7 iterations and one antenna round; ECO shift 89 cells, func 3 clock-slew and 20 hold buffers; sign-off SIGNOFF FAIL (19 passed): setup -0.2915 ns func slow (5 endpoints), hold met in both modes at every corner (+0.0675 worst), clock-pin slew 134.0 ps slow (own script), shift port skew 1.393 ns, analog TopMetal2 shorts (routing, lvs), SPI tree root fanout 16, 2 density items (M3Fil.h 23.7 and 23.9%); see runs/r20_run.rst"

@@ -7,124 +7,119 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r14c](runs/qbox_chip_route.png)
+![Sealed GDS of qbox_chip, run r20](runs/r20_route.png)
 
 ## Targets and measured results
 
-The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the latest
-measured figure, the run that made it and the commit of its inputs. Release 1.0 is built from run r14c: r14b's
-routed database (the r10 placement of the RTL of 0d5daed, the tree of 6c569f1 and the global-route repair of
-55a6d3d) after the hold ECO of flow/eco.tcl (1aeb1d4, shift then func mode), finished with the flow of ed2eac9 and
-sealed and filled with the keep-out ring fill of eeba3d9 (runs/r14c_eco.rst). The r14c figures are those of its
-release run (`signoff run --release`, run alone, 78 minutes, runs/r14c_release_excerpt.txt) and of the project's
-own scripts where the table says so. r14c is not a clean run. The newer flow runs have no routed database yet:
-r17 (48e542b, resumed at global route with b30295d) stalled in the design repair at global route, and r18 (a
-clean clone of bec41da) passed that repair and was in the antenna rounds of detailed routing at this landing
-(runs/r17_run.rst). Figures not measured on r14c name their run. The chip is one flat level, so its flat timing
-is the sign-off's own timing of that level.
+The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the figure of
+run r20, the one clean run: `make signoff FLOW_CORES=12` on a clean clone of 0cf8ce1 with an empty build folder,
+from synthesis to the sealed GDS, the whole sign-off with `--record` (runs/signoff.csv), `make signoff-pads-open`
+and the own checks, with no hand step (runs/r20_run.rst). Figures from the project's own scripts say so. Release
+1.0 is the older r14c database (doc/release.rst), which r20 does not replace, since r20 is not signed off either.
+The chip is one flat level, so its flat timing is the sign-off's own timing of that level.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured (r20, 0cf8ce1, unless named) | r14c (release 1.0) |
 |---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.079 ns, met in both modes at every corner (func slow; r14b +0.068) | r14c, 1aeb1d4 |
-| Setup at placement | within about 5% of 8.333 ns | -0.04 ns (TNS -0.54 ns); r17's floorplan -0.07 ns (TNS -1.75 ns); r15's -0.11 ns (TNS -3.14 ns) | r10 placement, 0d5daed; r17, 48e542b; r15, eeba3d9 |
-| Hold, slow, typical and fast corners, func | >= 0 | +0.068 and +0.017 ns at the slow and typical corners; -0.0018 ns at the fast corner (1 endpoint); not met (r14b -0.152, -0.127, -0.099) | r14c, 1aeb1d4 |
-| Hold, shift mode | >= 0 | +0.068 and +0.017 ns; -0.0018 ns at the fast corner (1 endpoint); not met; recovery met | r14c, 1aeb1d4 |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow) | r14c, 6c569f1 |
-| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | r14c release run (r14b sign-off: 11) |
-| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | r14c release run (r14b sign-off: 100) |
-| Starting utilization | 53% | 53.0% after placement; 57.0% final | r08, r14c |
-| Static IR drop, core rails | <= 3% | 0.79% on VDD, 0.75% on VSS, at 370.0 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | r14c, ed2eac9 |
-| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 9.56 mV (0.80%) avss, 4.45 mV avdd; current density 0.33 of the limit (own check) | r14c, 6c569f1 |
-| Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | r14c |
-| Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,858 logic cells without ABC buffers, 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | r08, ccf5119 |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | -0.2915 ns in the func mode at the slow corner, 5 endpoints (TNS -0.59 ns); not met; shift mode +0.7745 ns; typical and fast corners met | +0.079 ns |
+| Setup at placement | within about 5% of 8.333 ns | -0.07 ns (TNS -1.75 ns) | -0.04 ns (r10) |
+| Hold, slow, typical and fast corners, func | >= 0 | +0.1882, +0.1416 and +0.0683 ns; met | -0.0018 ns at fast |
+| Hold, shift mode | >= 0 | +0.0741, +0.1261 and +0.0675 ns; met | -0.0018 ns at fast |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow); register skew 0.702 ns | 1.971 ns |
+| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | 134.0 ps slow, 96.8 ps typical, 83.4 ps fast; met | 287.1 ps slow |
+| Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | 11 |
+| Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | 100 |
+| Starting utilization | 53% | 53.0% after placement (r08); 57.4% final (own check) | 57.0% final |
+| Static IR drop, core rails | <= 3% | 0.83% on VDD, 0.69% on VSS, at 378.1 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.79%, 370.0 mW |
+| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 7.06 mV avss, 6.81 mV avdd, current density 0.44 of the limit (own check); but two TopMetal2 shorts between the avdd and avss straps of each PHY (own check, see Open) | 9.56 mV, 0.33 |
+| Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | the same |
+| Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,707 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 |
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. The release run on r14c, the release 1.0
-database, ended with SIGNOFF FAIL: 21 checks passed (lock, design, placement, size, bench, structure, antenna,
-coverage, grid, crossings, macros, corners, mutants, exceptions, sdc, constrained, equiv, rtl, lvs with 25 of 25
-items, goals and record); slack, clocks, electrical, parasitics, routing and drc failed, and gatesim, power and ir
-could not build their bench, each on a row of signoff/pending, which the release bars count as failures. A whole
-sign-off without the release bars has not completed on r14c (the one run was killed by the OOM killer beside the
-first release run), so no `--record` was written from it and runs/signoff.csv still holds r14b's figures. No
-`make signoff` from a clean checkout has reached the routed chip: r15 and r17 both stalled in the design repair
-at global route, and r18 (bec41da), which passed it, was in its antenna rounds after detailed routing at this
-landing. The RTL was
-frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+The design is **not signed off**. No run has given SIGNOFF PASS. r20's whole sign-off ended with SIGNOFF FAIL
+(19 passed; failed: routing, lvs and electrical; open on their rows: gatesim, power, ir, drc, parasitics, slack and clocks; the tool's lines are in runs/r20_signoff_excerpt.txt). The failed items are listed below, each with its row in signoff/pending; where the row did not exist
+when r20 started, the check failed rather than stood open. The RTL was frozen at ccf5119; the one change since
+(0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core
+(Lockyer-QBOX specification, section 11.1). Commits after 0cf8ce1 change documents and run records, except two fixes
+that no flow run has carried yet: c7e14e5 (the tree step splits clock nets over 8 loads) and 6b215a1 (the analog
+straps nest by rail). Of the own checks on r20, check-analog failed (the two TopMetal2 shorts) and the other five
+passed.
 
 Closed:
 
+- `make signoff` from a clean checkout reaches the sealed GDS, the whole sign-off with `--record`, the pads-open run
+  and the own checks with no hand step (r20, 0cf8ce1, 4 h 22 min to the sealed GDS at 12 threads; runs/r20_run.rst).
+- Hold in both modes at every corner on the clean run (r20: worst +0.0675 ns; r14b -0.152 ns; r14c -0.0018 ns), by
+  the egress SRAMs on the gate copy of their feeding registers and the hold ECO in the chain (shift step 89 cells,
+  func step 20 hold buffers, each routed to 0 violations).
+- Clock-pin slew at every corner, SRAM clock pins included (r20: 134.0 ps slow; r14c 287.1 ps), since the
+  clock-slew buffers serve clusters of nearby sinks; the sign-off's clock-pin slew passes.
+- PHY output load: the receive capture cells stand beside the PHY pins, and no PHY pin is over its Liberty's 200 fF
+  (r14c: u_phy1/rx0_d_o[3] 216.6 fF).
+- Antenna: no net over the ratio (r20 sign-off).
 - Specification, interface and integration documents in doc/, with the design review table; the release note of
   release 1.0 (doc/release.rst), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
-- Setup after routing in both modes at every corner (r14c +0.079 ns at the slow corner, func; r11 -0.861 ns).
-- Hold after routing at the slow and typical corners in both modes (r14c), by the hold ECO on the routed database
-  (flow/eco.tcl, now in the chain of `make`): the shift step repaired the egress SRAM data paths of both modes
-  from -0.152 ns with 115 cells and routed clean, the func step added 6 clock-slew and 26 hold buffers.
-- Antenna: no net over the ratio on r14c (r14b: fanout_phy_hold_5_net at 227.6 on Metal3).
-- Density: the ring between each PHY and its keep-out edge carries Activ, GatPoly, Metal5, TopMetal1 and
-  TopMetal2 fill, which the keep-out does not bar; on r14b's GDS the 5 AFil.g2 items went and 4 of 9 density items
-  were left (runs/gds_finish.rst, section 9).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
-  below the taps; insertion 1.971 ns against 3.0 ns; shift-mode port skew within 1.2 ns.
-- Routing on Metal2 to Metal5 with the router ending at no violation, the 16 serial lanes drawn and routed, the
-  kit's seal ring and the own fill (runs/gds_finish.rst); on r14c the kit's main DRC deck found nothing beyond the
-  density items below and lvs passed all 25 items (release run).
+  below the taps; insertion 1.971 ns against 3.0 ns.
+- Routing on Metal2 to Metal5 with the router ending at no violation (r20: 7 iterations, one antenna round, and each
+  ECO step at 0), the 16 serial lanes drawn and routed, the kit's seal ring and the own fill (runs/gds_finish.rst).
 - The 16 lanes in the sealed GDS, each continuous from its PHY pin to one bond pad (`make check-lanes`), and no
-  signal wiring on TopMetal1 or TopMetal2 (`make check-routing-layers`), both in `make own-checks`, each shown
-  failing on a broken copy (runs/closure_checks.rst).
+  signal wiring on TopMetal1 or TopMetal2 (`make check-routing-layers`), both in `make own-checks` and passing on
+  r20, each shown failing on a broken copy (runs/closure_checks.rst).
 - The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
-  the placement check now asks for, with its reason (runs/closure_checks.rst).
-- The final netlist's bench (24 items), power (370.0 mW) and core IR drop (0.79%), by the sign-off on a copy with
-  the analog supply pad pins open (`make signoff-pads-open`, r14c); see the 'tool:' rows below.
-- PHY analog straps on TopMetal2 from their own pads, with the project's drop, current-density and TopMetal2
-  spacing checks (runs/analog_supply.rst); the own checks pass on r14c.
-- Hand-off views (`make handoff`), built from r14c: sealed GDS, DEF, LEF abstract, Liberty models of both modes at
-  three corners, netlists, SPEF, SDC, PHY views, pad-to-lead list held to the lead table, manifest, read-back
-  (runs/handoff_checks.rst).
+  the placement check asks for, with its reason (runs/closure_checks.rst).
+- The final netlist's bench (24 items), power (378.1 mW) and core IR drop (0.83%), by the sign-off on a copy with
+  the analog supply pad pins open (`make signoff-pads-open`, r20); see the 'tool:' rows below.
+- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20.
 
-Open (each stands in signoff/pending with its figure):
+Open (each stands in signoff/pending with its figure and cause, or in the own checks):
 
-- `make signoff` from a clean checkout. r17 is `make signoff` on a clean clone of 48e542b, whose floorplan puts the
-  PHY keep-outs in the density band below the centre, since r15's band above it crowded the north SRAM column
-  (port 2's egress nets routed round way 0: -5.51 ns at global route on r16). r17 placed at -0.07 ns and ended its
-  tree step at +0.06 ns (hold +0.10 ns), against r15's -3.64 ns, and then stopped in global route with 6 gcells
-  over capacity after 30 rounds. Resumed at global route with b30295d (100 rounds, overflow left to the detailed
-  router), it routed with no overflow and read -2.48 ns before its repair, but the design repair made no progress
-  for 45 minutes, as on r15 and r16. A stack of the process showed the global router rerouting the changed nets
-  under each repeater that the repair puts on a long net; 112 nets of this floorplan have pins on both sides of a
-  PHY, straight across it, where no wire may pass, and route to about 2 mm. r17 was stopped there. r18, a clean
-  clone of bec41da, moves the buffers of such nets beyond the PHY's core-facing edge (flow/phy_shadow.tcl) and
-  gives the design repair 5 congestion rounds: its global route read -1.91 ns before the repair and -0.23 ns
-  (TNS -2.49 ns, hold -0.15 ns) after it, in 54 minutes (r14b at the same point: -0.17 ns); its first detailed
-  route ended at 0 violations after 22 iterations, and its antenna rounds (30 nets over the ratio) were running when
-  this commit landed. No clean run has yet reached the finished chip or its sign-off (runs/r17_run.rst).
-- Hold at the fast corner: one endpoint, u_core/g_ring[0].u_table/age_now[2] to u_core/g_port[1].u_egress/age_q[2],
-  misses by 0.0018 ns in both modes on r14c; the ECO's own extraction read it 0.02 ns better.
-- Clock-pin slew at typical: 167.7 ps on 2 pins of u_core/g_port[1].u_egress (limit 150 ps; r14b 192.5 ps on 3);
-  at the slow corner the worst clock pins read 287.1 ps, an SRAM clock pin the worst (scripts/clock_pin_slew.tcl).
-- Electrical: u_phy1/rx0_d_o[3] drives 216.6 fF against 200 fF on r14c's (r10's) placement; the flow now places
-  the receive capture cells beside the PHY pins, which no routed database has yet.
-- drc: 4 density items on r14c (M2Fil.h and M3Fil.h in the two windows that hold most of a PHY, as on r14b's GDS
-  with the same ring fill); the PHY's own GDS must carry about 9.4% Metal2 and 10.2% Metal3 (doc/integration.rst,
-  section 8.1). The floorplans that split each keep-out between two windows (r15, r17) have no routed database.
+- Setup, func mode, slow corner: -0.2915 ns on 5 endpoints (u_core/g_port[3].u_egress/u_order/older[0][1] to
+  released_q[0]). The global-route repair left -0.43 ns (r18, the same flow before the clock-slew change, -0.23 ns),
+  and the ECO repairs hold only. At global route the worst path ran from a register north of u_phy1 to logic south of
+  it through 26 co-located rebuffer cells; removing the chains there did not help (experiment, runs/r20_run.rst
+  section 3). The next causes to take on are the egress logic of ports 1 and 3 spread north and south of their PHY and
+  the clock-slew buffer ahead of an egress clock-gate copy.
+- Analog straps: the own TopMetal2 check finds two shorts, PHY1_AVSS against PHY1_AVDD at x 301 to 370 um, y 1176.8
+  to 1206.8 um, and the same on PHY2. The PHY keep-out band below the centre (48e542b) puts u_phy1 at y 1171.8 um,
+  so the pad u_pad_phy1_avdd0 (y 1330 to 1410 um) now lies beside the PHY, between its avdd and avss ports, and its
+  strap comes down to the lower avdd port (y 1176.8 um) across the avss strap that comes up from u_pad_phy1_avss0 to
+  the avss port above it (flow/analog.tcl nests straps only for pads that lie beyond both ports). r14c's centred PHY
+  had no such crossing. The sign-off's routing and lvs checks report the same two shorts. 6b215a1 assigns the
+  columns by rail (avss outer, to its lower port; avdd inner, to its upper port); the grid step with it on r20's
+  tap-cell database gives no TopMetal2 short and 8.85 mV of avss drop; no flow run has carried it yet.
+- Clocks: the shift mode's port skew at the slow corner is 1.3929 ns against 1.2 ns (u_core/g_port[3].u_rx
+  registers; r14c passed at 1.1057 ns); cause not traced.
+- Electrical: the SPI clock tree's root drives 16 leaf buffers (fanout limit 8; the fix c7e14e5 has not run); four
+  data pins of one ring-0 key SRAM at up to 0.737 ns against its 0.595 ns limit, and one register output at 328.1 fF
+  against 300 fF, both on nets that run round a PHY corner, which the ECO does not repair.
+- Analog straps shorted (the sign-off's routing and lvs checks fail on them, 2 shorts each: PHY1_AVDD with PHY1_AVSS
+  at 314.5, 1181.8 um on TopMetal2, and the same on PHY2; the own TopMetal2 check finds the same two): see the
+  analog-strap item above. Fixed at the cause in 6b215a1, checked on the grid step's database, not yet in a flow run.
+- drc: 2 density items, M3Fil.h at 23.73% and 23.94% against 25% in the windows (400,800)-(1200,1600) and
+  (2000,800)-(2800,1600) um, each holding part of a PHY whose abstract GDS has no fill (r14c, PHYs centred: 4 items
+  at 21.0 to 21.8%, M2Fil.h among them); the main deck found nothing else; lvs passed 24 of 25 items, the shorts the
+  one miss.
 - 'tool:' rows: the sign-off builds its gate-level model of sg13g2_IOPadAnalog from the kit's Liberty function
   "(pad)", which reads 'assign n = n' on each analog rail, so the final netlist's gatesim, power and ir do not
-  build (`make signoff-pads-open` stands in); routing's top_layer counts the 23 signal ports on the bond pads'
-  TopMetal2 (`make check-routing-layers` stands in); the 16 lane nets are extracted only in part because their
-  bond-pad pin is joined inside the kit's cells, so the lane pins read 200 ns of slew (`make check-lanes` stands in).
-- Release 1.0: its release run ended with SIGNOFF FAIL on the rows above (runs/r14c_release_excerpt.txt).
+  build (`make signoff-pads-open` stands in, passing on r20); routing's top_layer counts the signal ports on the
+  bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on r20); the 16 lane nets are extracted only
+  in part because their bond-pad pin is joined inside the kit's cells, so the lane pins read 200 ns of slew
+  (`make check-lanes` stands in, passing on r20).
+- Release 1.0 (r14c): its release run ended with SIGNOFF FAIL on its rows (runs/r14c_release_excerpt.txt); no
+  release is built from r20.
 - Known weaknesses, found by review or by the models and not changed: an INSERTED way is never replaced before it
   expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a partner copy's
   lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in reset in the
   same cycle count one drop; the chip bench tests the built DESC_DEPTH (4) only; six mutants survive
   (runs/bench_mutants.rst); between a test-mode shift and the following reset the bench does not judge the
   transmit outputs, which carry scan state (doc/interface.rst, section 2.3); two root buffers of the transmit trees
-  (clkbuf_0 of g_port[0] and g_port[2]) drive no load once tx_clk_i moves to a leaf. In the current flow's
-  floorplan (PHYs at y 1171.8 um) the longest lane is 646.1 um (426.9 um on r14), and after placement 12 nets with
-  no buffer still join cells on both sides of a PHY (1 after the tree), which global routing takes round the PHY.
+  (clkbuf_0 of g_port[0] and g_port[2]) drive no load once tx_clk_i moves to a leaf. In the current floorplan (PHYs
+  at y 1171.8 um) the longest lane is 646.1 um (426.9 um on r14), and after placement 12 nets with no buffer still
+  join cells on both sides of a PHY (1 after the tree), which global routing takes round the PHY.
 
 ## Building and testing
 
@@ -142,7 +137,9 @@ run 3.4, scan shift 2.7), run with 4 flow threads at low priority beside a flow 
 minutes beside a flow run and a timing ECO, on a clean clone of 01e8beb in 29.5 minutes (function group 6.7,
 placement 16.7, early run 3.0, scan shift 2.5) beside a sign-off run, on a clean clone of 48e542b (the PHY band
 below the centre) in 27.5 minutes, and on a clean clone of 66b745d in 30.2 minutes (function group 6.2, placement
-17.5, early run 3.3, scan shift 2.6) beside a flow run; later commits change only documents and run records.
+17.5, early run 3.3, scan shift 2.6) beside a flow run; on a clean clone of 0cf8ce1 (the flow of run r20) in 31 minutes (function group
+6.5, placement 17.4, early run 3.8, scan shift 2.7) beside that run; and on a clean clone of 6b215a1 (the two later flow fixes) in 32.5 minutes (function group 6.3, placement 19.3,
+early run 3.6, scan shift 2.8) beside the sign-off of r20; later commits change only documents and run records.
 
 Other targets:
 
