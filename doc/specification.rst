@@ -422,9 +422,15 @@ trunk, the H-tree and the tree below the taps, and the SPI, receive and
 transmit registers through their own muxes and short trees. On r09 the core
 registers were clocked about 2.3 ns after the SPI registers at the slow corner,
 and the paths between them missed hold by up to 2.1 ns. The physical flow
-therefore takes clk_scan into each of the seven other muxes through four delay
-cells (about 0.58 ns each at the slow corner and 0.26 ns at the fast one); the
-func mode does not use that input. The scan ports are timed from the scan_clk
+therefore takes clk_scan into each receive and SPI mux through three delay
+cells (about 0.58 ns each at the slow corner and 0.26 ns at the fast one) and
+into the transmit muxes directly; the func mode does not use that input. After
+the tree is built, a leg whose registers are clocked later than the mean of
+all registers by more than half of what a cell is worth there loses cells,
+one at a time. On r20, with three cells on every such leg, the registers
+behind the fourth receive mux were clocked 1.2 ns after the mean of all
+registers in the shift mode (slow corner), and the sign-off's clocks check
+found the latest of them 1.39 ns from the mean, against 1.2 ns. The scan ports are timed from the scan_clk
 edge at its pin, with 0 ns minimum input delay, while the registers' clock
 arrives 2 to 4.1 ns after it, so scan_en passes seven delay cells at the root of
 its fanout tree before it reaches any scan flop, and the shift mode is repaired

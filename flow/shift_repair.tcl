@@ -66,6 +66,13 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/qbox_shift.sdc
 source $::env(PROJECT_DIR)/flow/parasitics.tcl
 estimate_parasitics -placement
+
+# The scan clock legs first (flow/scan_legs.tcl): the repairs below time
+# against the clock arrivals that they leave
+source $::env(PROJECT_DIR)/flow/scan_legs.tcl
+set legs_removed [::balance_scan_legs]
+puts "shift_repair: $legs_removed scan-leg delay cells removed"
+::report_scan_legs "after the legs"
 puts "shift_repair: before"
 report_worst_slack -max
 report_worst_slack -min
