@@ -325,43 +325,49 @@ grid.
 --------
 
 The chip's fill stays out of each PHY outline and its 40 um keep-out on
-every layer. With the abstract GDS, which draws nothing inside the outline,
+every layer but Activ, GatPoly, Metal5, TopMetal1 and TopMetal2, which the
+keep-out ring takes (the specification's keep-out covers cells and Metal1
+to Metal4). With the abstract GDS, which draws nothing inside the outline,
 the kit's density deck (800 x 800 um windows stepped by 400 um, 25% minimum
-on Activ, Metal2 and Metal3) finds 9 windows below the minimum on r14b, all
-in the band that holds both PHYs. The PHY outline and its keep-out take 46
-to 50% of such a window, and fill outside them cannot make up the rest
-(run record "GDS finishing: seal ring, fill and density on the placed
-chip", section 7). The analog team's GDS must therefore carry fill inside
-the macro. The table below gives, for each failing window of r14b, the area
-that is short and the density that the part of the PHY outline inside the
+on Activ, Metal2 and Metal3) finds windows below the minimum only where a
+window holds a PHY. Three layouts were tried:
+
+1. PHYs centred in height (r14b): 9 items on Activ, Metal2 and Metal3,
+   20.99% to 23.60%.
+2. PHYs in the band below the centre (48e542b; run r20, whole sign-off),
+   so that each keep-out is split between more windows, with gap fill in
+   the band: 2 items, Metal3 at 23.73% and 23.94%.
+3. The same layout with Metal3's gap fill cut to pieces of the 5 um
+   maximum and kept 0.46 um from other Metal3 (scripts/finish_gds.py,
+   GAP_BY_LAYER), run on r20's routed GDS with the kit's density deck and
+   its Metal filler table (no violation): the same 2 items at 24.45% and
+   24.55%.
+
+The windows that fail hold 35 to 38% PHY outline and about 6% more of
+empty keep-out ring on Metal3; the SRAMs in them (13 to 14%) carry about
+41% Metal3 and the routed core the rest 42 to 45% (attempt 3). The table gives, for attempt 3, the area that
+is short and the density that the part of the PHY outline inside each
 window must add.
 
-=========================  ======  ========  ==========  ==========  ========
-Window (um)                Layer   r14b (%)  Short       PHY inside  Needed
-                                             (um2)       (um2)       in PHY
-=========================  ======  ========  ==========  ==========  ========
-(0,1200)-(800,2000)        Activ   23.21     11,468      198,000     5.8%
-(400,1200)-(1200,2000)     Activ   21.67     21,346      252,000     8.5%
-(400,1200)-(1200,2000)     Metal2  21.32     23,561      252,000     9.4%
-(400,1200)-(1200,2000)     Metal3  20.99     25,697      252,000     10.2%
-(2000,1200)-(2800,2000)    Activ   22.92     13,344      234,000     5.7%
-(2000,1200)-(2800,2000)    Metal2  21.83     20,306      234,000     8.7%
-(2000,1200)-(2800,2000)    Metal3  21.44     22,777      234,000     9.7%
-(2400,1200)-(3200,2000)    Activ   23.60     8,945       216,000     4.1%
-(2440,1200)-(3240,2000)    Activ   23.37     10,432      198,000     5.3%
-=========================  ======  ========  ==========  ==========  ========
+=========================  ======  ==========  ==========  ==========  ========
+Window (um)                Layer   Attempt 3   Short       PHY inside  Needed
+                                   (%)         (um2)       (um2)       in PHY
+=========================  ======  ==========  ==========  ==========  ========
+(400,800)-(1200,1600)      Metal3  24.45       3,493       239,792     1.5%
+(2000,800)-(2800,1600)     Metal3  24.55       2,894       222,664     1.3%
+=========================  ======  ==========  ==========  ==========  ========
 
-Each PHY must therefore hold at least 9% Activ, 10% Metal2 and 11% Metal3
-of its outline, spread over the whole macro, since the windows step by
-400 um and each takes a different part of it. A macro filled to the kit's
-usual 25% minimum on every layer meets this with margin. Metal1, Metal4,
-Metal5 and GatPoly already pass in every window without the macro. The fill
-inside the macro must keep each layer's global density within the kit's
-range (35 to 60% on Metal1 to Metal5, 35 to 55% Activ, at least 15%
-GatPoly, 25 to 70% on TopMetal1 and TopMetal2). On r11 with the same fill
-the chip read 38.50% Activ and 44.96 to 56.96% on Metal1 to Metal5, so
-Metal5 leaves the least room below its maximum. The keep-out ring itself is
-part of the chip and stays empty.
+The analog team's GDS must therefore carry at least 2% Metal3 spread over
+the macro, since the windows step by 400 um and each takes a different part
+of it; for the centred layout of attempt 1 the figures were 9% Activ, 10%
+Metal2 and 11% Metal3. A macro filled to the kit's usual 25% minimum on
+every layer meets either with margin. The fill inside the macro must keep
+each layer's global density within the kit's range (35 to 60% on Metal1 to
+Metal5, 35 to 55% Activ, at least 15% GatPoly, 25 to 70% on TopMetal1 and
+TopMetal2). On r20's routed GDS with the fill of attempt 3 the chip read
+39.62% Activ and 44.71 to 57.62% on Metal1 to Metal5, so Metal5 leaves the
+least room below its maximum. The keep-out ring itself is part of the chip
+and stays empty on Metal1 to Metal4.
 
 8.2 What is run again
 ---------------------

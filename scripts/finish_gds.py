@@ -71,12 +71,17 @@ RING_LAYERS = ("Metal5", "TopMetal1", "TopMetal2")
 # corner to corner, is dropped. Without it the routed core kept below
 # 25% on Metal2 to Metal5, because a grid site needs a clear square that
 # lines up with its grid, and routing leaves few of those.
-GAP_PITCH = 5.4
-GAP_CUT = 0.5
-GAP_WIDTH = 1.0
-GAP_SPACE = 0.5
-GAP_MARGIN_METAL = 0.5
+GapRule = collections.namedtuple("GapRule", "pitch cut width space margin")
+GAP = GapRule(5.4, 0.5, 1.0, 0.5, 0.5)
+GAP_SPACE = GAP.space
 GAP_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+# Metal3 alone is cut on a 5.44 um pitch by 0.44 um lines, so pieces reach
+# the 5 um maximum, and keeps 0.46 um from other Metal3 (M3Fil.b and
+# MFil.c ask 0.42). On r20 the two windows that hold a PHY read 23.73% and
+# 23.94% of Metal3 against M3Fil.h's 25%, and 24.45% and 24.55% with this
+# rule on the same routed GDS; the rule on every metal took Metal5 to
+# 58.83% against the 60% of M5.k, so the other layers keep GAP.
+GAP_BY_LAYER = {"Metal3": GapRule(5.44, 0.44, 1.0, 0.44, 0.46)}
 
 # One Activ square under a GatPoly bar that reaches 0.3 um beyond it on
 # both sides (GFil.j asks 0.18) and leaves 0.3 um of Activ above and below.
@@ -340,13 +345,13 @@ class PieceReceiver(db.TileOutputReceiver):
         self.region.insert(obj)
 
 
-def gap_fill(area, blocked, obstacles, filled, dbu, threads):
+def gap_fill(area, blocked, obstacles, filled, dbu, threads, rule=GAP):
     """Fill pieces in the area less the blocked region, less each obstacle
     (a region or a shape iterator) widened by its margin, and less the
-    filled region widened by GAP_SPACE. Tiles span whole cut cells, so no
+    filled region widened by the rule's space. Tiles span whole cut cells, so no
     piece crosses a tile's edge."""
-    pitch, cut, half = (round(value / dbu) for value in (GAP_PITCH, GAP_CUT, GAP_WIDTH / 2))
-    space = round(GAP_SPACE / dbu)
+    pitch, cut, half = (round(value / dbu) for value in (rule.pitch, rule.cut, rule.width / 2))
+    space = round(rule.space / dbu)
     x0, y0 = area.left - cut // 2, area.bottom - cut // 2
     lines = db.Region()
     for x in range(x0, area.right + pitch, pitch):
@@ -360,7 +365,7 @@ def gap_fill(area, blocked, obstacles, filled, dbu, threads):
     processor.threads = threads
     processor.frame = area.to_dtype(dbu)
     processor.tile_origin(area.left * dbu, area.bottom * dbu)
-    processor.tile_size(20 * GAP_PITCH, 20 * GAP_PITCH)
+    processor.tile_size(20 * rule.pitch, 20 * rule.pitch)
     border = 2 * max(margin for _, margin in obstacles)
     processor.tile_border(border, border)
     processor.input("allowed", allowed)
@@ -507,9 +512,10 @@ def main():
             mark = time.time()
             # Gap fill reads the layer's own shapes, not their boxes
             blocked = region_boxes(numpy.concatenate(blocking[1:]))
-            obstacles = [(top.begin_shapes_rec(index), GAP_MARGIN_METAL) for index in
+            rule = GAP_BY_LAYER.get(metal, GAP)
+            obstacles = [(top.begin_shapes_rec(index), rule.margin) for index in
                          (layout.find_layer(number, datatype) for datatype in (DRAWING, PIN, FILLER, NOFILL)) if index is not None]
-            pieces = gap_fill(area, blocked, obstacles, region_boxes(large), dbu, args.threads)
+            pieces = gap_fill(area, blocked, obstacles, region_boxes(large), dbu, args.threads, rule)
             top.shapes(layout.layer(number, FILLER)).insert(pieces)
             log(f"gap fill   {metal:<9} {pieces.count():>8} shapes {pieces.area() * dbu * dbu:>12.0f} um2 {time.time() - mark:6.1f} s")
         insert(top.shapes(layout.layer(number, FILLER)), large)
