@@ -100,7 +100,10 @@ proc eco_snapshot { } {
 set step $::env(QBOX_ECO_STEP)
 
 # hold: clock-pin slew buffers (func) and hold repair only. full: design and
-# setup repair as well, which on r12 and r13 routed worse than it started.
+# setup repair as well in the func mode. On r12 and r13, with setup at
+# -0.86 ns over hundreds of endpoints and buffer removal allowed, the full
+# kind routed worse than it started; the chain ran the hold kind on r14b to
+# r21 (see flow/flow.mk).
 set kind $::env(QBOX_ECO_KIND)
 if { $kind ni {hold full} } {
   utl::error FLW 94 "eco: QBOX_ECO_KIND is '$kind', not hold or full"
@@ -139,9 +142,39 @@ if { $mode eq "func" } {
 }
 estimate_parasitics -placement
 eco_read_spef $mode
+# Design repair, then setup, against the extracted wires. On r20 the
+# routed chip kept misses that the global-route repair had not seen: a
+# register output with 328 fF against Liberty's 300 fF (the sign-off's
+# capacitance item), four SRAM A_DIN pins at up to 0.737 ns against the
+# SRAM's 0.595 ns, and setup at -0.291 ns (TNS -0.59 ns) on the slow corner.
+# The design repair holds the nets to the sign-off's limits, Liberty's,
+# less QBOX_ECO_DESIGN_MARGIN percent, and not to the tighter 1.2 ns and
+# 200 fF that flow/parasitics.tcl sets for the repairs before routing. Two
+# trials of this func step on r20's routed database, each routed to 0
+# violations after one antenna round (scratch runs, the ECO's own
+# extraction after routing):
+# - with the tighter limits and fanout 8: 97 buffers, 40 resized; every
+#   sign-off pin over its limit left the violators before routing, but the
+#   routed chip read -0.300 ns and TNS -7.24 ns, its new worst path through
+#   a fanout buffer of the repair (fanout29770, sg13g2_buf_1, 0.94 ns with
+#   171 fF once routed). The repair counts antenna diodes as fanout, which
+#   the sign-off does not, and Liberty's fanout limit of 8 stays in force
+#   whatever the SDC sets: 13 such nets in both trials.
+# - with Liberty's limits less 10%: 22 buffers in 20 nets, 7 resized, 1 pin
+#   swap and 11 hold buffers; setup -0.160 ns (TNS -2.43 ns), hold +0.07 ns
+#   at the fast corner; the SRAM pins pass, and the register output still
+#   reads 330 fF after routing (why the repair left it was not traced).
+# Gate cloning is left out, as it rewires a driver's loads.
 if { $mode eq "func" && $kind eq "full" } {
-  repair_design -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
+  # Back to the limits of flow/parasitics.tcl for the repairs that follow
+  set_max_transition 1.2 [current_design]
+  set_max_capacitance 0.2 [current_design]
+  set_max_fanout 8 [current_design]
+  repair_timing -setup -setup_margin $::env(QBOX_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
+    -skip_buffer_removal -skip_gate_cloning
 }
 
 # Hold buffers may not take setup below zero (repair_timing's default)

@@ -61,16 +61,22 @@ route: cts
 # then the func mode, each against OpenRCX parasitics at the slow, typical
 # and fast corners. It runs once for each routed database (its stamp is
 # newer) and writes 5_2_route.odb back, so the finish stage starts again
-# from the fill cells. Its design and setup repair (QBOX_ECO_KIND = full)
-# routed worse than it started on r12 and r13 and is not in the chain.
+# from the fill cells. Its design and setup repair (QBOX_ECO_KIND = full,
+# func mode) routed worse than it started on r12 and r13, with setup at
+# -0.86 ns over hundreds of endpoints. On r20's routed database, with 5
+# endpoints at -0.29 ns and the design misses of a few nets, it inserted 22
+# buffers and 11 hold buffers and read -0.160 ns once routed, the SRAM pins
+# within their limit (flow/eco.tcl), so the chain runs it again.
 # With a 0.05 ns margin, the shift step on r14b's routed database repaired
 # -0.152 ns to +0.050 ns (98 buffers) and read -0.01 ns at the slow corner
-# once routed, so the margin is 0.1 ns.
+# once routed, so the hold margin is 0.1 ns; the setup margin and the
+# design repair's 10% below Liberty's limits are those of the r20 trial.
 ECO_STAMP   := $(FLOW_RESULTS)/5_4_eco.done
 ECO_CORNERS := slow typ fast
-ECO_KIND    ?= hold
+ECO_KIND    ?= full
 ECO_ORFS     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(ECO_CORNERS)" \
-                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.1
+                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.1 QBOX_ECO_SETUP_MARGIN=0.05 \
+                 QBOX_ECO_DESIGN_MARGIN=10
 
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
