@@ -159,6 +159,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_repair.tcl
 
+# Rebuffer chain links (flow/rebuffer.tcl) go after the setup repair at
+# global route and at the start of the timing ECO wherever the net left
+# behind spans no more than this (Manhattan, um). On r21's routed database
+# 85 links met it at 30 um, 89 at 60 um and 93 at 100 um; removing the 93
+# read the same worst slack and TNS (-0.09 and -0.31 ns, from -0.17 and
+# -0.83 ns, placement estimate for the merged nets) as removing the 70 whose
+# driver and load both lay within 30 um of the link. The ECO's setup repair
+# comes after both and can size up a cell that now drives a longer net.
+export QBOX_CHAIN_SPAN_UM = 100
+
 # Antenna diodes go in after global routing (up to three rounds, in
 # flow/grt_repair.tcl after its timing repair) and after detailed routing
 # (up to two, since every round there reroutes the chip).

@@ -19,8 +19,11 @@
 # QBOX_ECO_STEP = repair reads it, repairs and routes, writes the database,
 # and only then extracts again for its report.
 #
-# shift (first): hold only; the shift mode's setup has 40 ns of period.
-# func (second): clock-pin slew, design repair (slew, capacitance, fanout 8),
+# QBOX_ECO_STEP = chains (first, in the full kind) removes the rebuffer
+# chain links that the repairs before routing left, routes the merged nets
+# again and writes the database; no repair or extraction comes with it.
+# shift (next): hold only; the shift mode's setup has 40 ns of period.
+# func (last): clock-pin slew, design repair (slew, capacitance, fanout 8),
 # then setup, then hold.
 # Cells that were not added or resized are locked while the new ones are
 # legalized; each net whose pins changed or moved loses its wiring and is
@@ -97,6 +100,38 @@ proc eco_snapshot { } {
   return [list $cells $nets]
 }
 
+# Detailed routing of what the incremental global route left to route, with
+# the antenna rounds; it stops if any net is left unrouted
+proc eco_detailed_route { tag } {
+  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${tag}_drc.rpt -verbose 1]
+  foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+                      OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if { [info exists ::env($var)] && $::env($var) ne "" } {
+      lappend droute_args $flag $::env($var)
+    }
+  }
+  detailed_route {*}$droute_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$droute_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${tag}_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 91 "eco: the design has unrouted nets after the $tag ECO"
+  }
+  set drc_left 0
+  set report [open $::env(REPORTS_DIR)/5_4_eco_${tag}_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr drc_left
+    }
+  }
+  close $report
+  puts "eco: detailed routing done ($rounds antenna rounds, $drc_left violations left)"
+}
+
 set step $::env(QBOX_ECO_STEP)
 
 # hold: clock-pin slew buffers (func) and hold repair only. full: design and
@@ -108,12 +143,75 @@ set kind $::env(QBOX_ECO_KIND)
 if { $kind ni {hold full} } {
   utl::error FLW 94 "eco: QBOX_ECO_KIND is '$kind', not hold or full"
 }
-if { $step eq "extract" } {
+if { $step eq "chains" } {
+  # Rebuffer chains (flow/rebuffer.tcl) that the setup repairs before
+  # routing left: each link whose removal leaves no net over
+  # QBOX_CHAIN_SPAN_UM goes, before the shift step, so that both hold
+  # repairs see the shorter paths. On r21's routed database (scratch run,
+  # 3 threads) the step removed 93 links of 111 chained cells and routed the
+  # 30 merged nets again to 0 violations with no antenna round in 30 min;
+  # OpenRCX then read func setup -0.14 ns (TNS -0.72 ns) at the slow corner
+  # against -0.17 ns (TNS -0.83 ns), the path from g_port[1] egress
+  # start_q[1] to port_enable +0.02 ns, and hold +0.04 ns at the fast
+  # corner. The misses left there are weak cells on long routed nets
+  # (a sg13g2_nand2_1 at 138 fF), which the func step's design and setup
+  # repair are for.
+  # The removal comes before the incremental global route: under it,
+  # remove_buffers stopped with GRT-0703 (no segment at a pin position).
+  # Each net that a removal merged loses its wiring, and one of its pins is
+  # taken off and put back once the incremental route has begun, so that
+  # the router routes it again.
+  source $::env(PROJECT_DIR)/flow/rebuffer.tcl
+  set links [::rebuffer_chains_near $::env(QBOX_CHAIN_SPAN_UM)]
+  set gone [dict create]
+  foreach name $links {
+    dict set gone $name 1
+  }
+  set stays {}
+  foreach name $links {
+    set inst [$block findInst $name]
+    set load [::rebuffer_single_load $inst]
+    if { [dict exists $gone [$load getName]] } {
+      continue
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend stays [list [$load getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set removed [::remove_rebuffer_chains_near "eco: chains" $::env(QBOX_CHAIN_SPAN_UM)]
+  if { $removed == 0 } {
+    puts "eco: no rebuffer chain link to remove; the routed database stands as it is"
+    exit
+  }
+  foreach pair $stays {
+    lassign $pair iname mname
+    set net [[[$block findInst $iname] findITerm $mname] getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(PROJECT_DIR)/flow/fastroute.tcl
+  global_route -start_incremental
+  foreach pair $stays {
+    lassign $pair iname mname
+    set iterm [[$block findInst $iname] findITerm $mname]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_chains.rpt
+  eco_detailed_route chains
+  puts "eco: $removed rebuffer chain links removed, [llength $stays] merged nets routed again"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+} elseif { $step eq "extract" } {
   eco_extract $mode
   puts "eco: parasitics of the routed database written for the $mode repair"
   exit
 } elseif { $step ne "repair" } {
-  utl::error FLW 93 "eco: QBOX_ECO_STEP is '$step', not extract or repair"
+  utl::error FLW 93 "eco: QBOX_ECO_STEP is '$step', not chains, extract or repair"
 }
 # The nets that the repair creates or changes are timed by placement
 # estimates, the rest by the extracted SPEF: the estimate is made first and
@@ -250,33 +348,7 @@ if { $added == 0 && $rerouted == 0 && $unrouted == 0 } {
 } else {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt
 
-  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
-  foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
-                      OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-    if { [info exists ::env($var)] && $::env($var) ne "" } {
-      lappend droute_args $flag $::env($var)
-    }
-  }
-  detailed_route {*}$droute_args
-  set rounds 0
-  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$droute_args
-    incr rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
-  if { ![design_is_routed] } {
-    utl::error FLW 91 "eco: the design has unrouted nets after the $mode ECO"
-  }
-  set drc_left 0
-  set report [open $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if { [string match "violation type:*" [string trim $line]] } {
-      incr drc_left
-    }
-  }
-  close $report
-  puts "eco: detailed routing done ($rounds antenna rounds, $drc_left violations left)"
+  eco_detailed_route $mode
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

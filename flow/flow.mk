@@ -83,7 +83,10 @@ eco: route
 	  $(MAKE) --no-print-directory eco-steps && touch $(ECO_STAMP); \
 	fi
 
+# The full kind first removes the rebuffer chain links that leave no net over
+# QBOX_CHAIN_SPAN_UM (flow/eco.tcl, step chains), then the repairs follow.
 eco-steps:
+	$(if $(filter full,$(ECO_KIND)),$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_chains QBOX_ECO_MODE=func QBOX_ECO_STEP=chains)
 	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift_extract QBOX_ECO_MODE=shift QBOX_ECO_STEP=extract
 	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift QBOX_ECO_STEP=repair
 	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func_extract QBOX_ECO_MODE=func QBOX_ECO_STEP=extract

@@ -45,6 +45,40 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Rebuffer chains. On r21 this setup repair strung 26 rebuffer cells
+# (rebuffer29476 to rebuffer29501; none is in the tree database) in series
+# between _154101_ and rebuffer27188 on the path from g_port[1] egress
+# start_q[1] to port_enable, all within 30 x 30 um, each driving one load of
+# 4 to 11 fF for 0.11 to 0.16 ns at the slow corner: about 3 ns of delay
+# with no wire to drive, and the routed chip's worst path (-0.167 ns).
+# Removing every link of every chain here made r20 worse (-0.43 to -0.59 ns,
+# runs/r20_run.rst, section 3; which links cost it was not traced), so only
+# links whose removal leaves no net over QBOX_CHAIN_SPAN_UM go
+# (flow/rebuffer.tcl), and a chain that repeats a long wire keeps a cell
+# that often. The repair then runs once more, and its own new links go too.
+# On r21's tree database (scratch run of this stage, 4 threads): after the
+# first repair -0.48 ns (TNS -5.52), as r21; 93 links out, -0.15 ns (TNS
+# -5.85); the second repair +0.01 ns (TNS 0); 9 more links out, -0.00 ns;
+# after the hold repair -0.00 ns (global-route parasitics throughout).
+source $::env(PROJECT_DIR)/flow/rebuffer.tcl
+foreach round {1 2} {
+  if { [::remove_rebuffer_chains_near "grt_repair: chains $round" $::env(QBOX_CHAIN_SPAN_UM)] > 0 } {
+    ::grt_reroute chains$round
+  }
+  puts "grt_repair: after chain removal $round"
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+  if { $round == 2 } {
+    break
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  ::grt_reroute setup$round
+  puts "grt_repair: after setup $round"
+  report_worst_slack -max
+  report_tns
+}
+
 # Hold against placement parasitics, inside one incremental routing step.
 # With global-route parasitics the router rerouted the congested nets
 # around every hold buffer (GlobalRouter::updateDirtyRoutes under
