@@ -52,7 +52,8 @@ report_tns
 # 4 to 11 fF for 0.11 to 0.16 ns at the slow corner: about 3 ns of delay
 # with no wire to drive, and the routed chip's worst path (-0.167 ns).
 # Removing every link of every chain here made r20 worse (-0.43 to -0.59 ns,
-# runs/r20_run.rst, section 3; which links cost it was not traced), so only
+# run record "r20: make signoff from a clean clone of 0cf8ce1", section 3;
+# which links cost it was not traced), so only
 # links whose removal leaves no net over QBOX_CHAIN_SPAN_UM go
 # (flow/rebuffer.tcl), and a chain that repeats a long wire keeps a cell
 # that often. The repair then runs once more, and its own new links go too.
