@@ -341,23 +341,27 @@ window holds a PHY. Three layouts were tried:
    maximum and kept 0.46 um from other Metal3 (scripts/finish_gds.py,
    GAP_BY_LAYER), run on r20's routed GDS with the kit's density deck and
    its Metal filler table (no violation): the same 2 items at 24.45% and
-   24.55%.
+   24.55%; in the clean run r22 (whole sign-off) at 24.803% and 24.578%.
 
 The windows that fail hold 35 to 38% PHY outline and about 6% more of
 empty keep-out ring on Metal3; the SRAMs in them (13 to 14%) carry about
-41% Metal3 and the routed core the rest 42 to 45% (attempt 3). The table gives, for attempt 3, the area that
-is short and the density that the part of the PHY outline inside each
-window must add.
+41% Metal3 and the routed core the rest 42 to 45% (attempt 3 on r20's
+GDS). The table gives, for attempt 3 in run r22, the area that is short and
+the density that the part of the PHY outline inside each window must add
+(the PHY area inside each window as measured on r20, whose floorplan r22
+keeps).
 
 =========================  ======  ==========  ==========  ==========  ========
 Window (um)                Layer   Attempt 3   Short       PHY inside  Needed
-                                   (%)         (um2)       (um2)       in PHY
+                                   r22 (%)     (um2)       (um2)       in PHY
 =========================  ======  ==========  ==========  ==========  ========
-(400,800)-(1200,1600)      Metal3  24.45       3,493       239,792     1.5%
-(2000,800)-(2800,1600)     Metal3  24.55       2,894       222,664     1.3%
+(400,800)-(1200,1600)      Metal3  24.803      1,260       239,792     0.53%
+(2000,800)-(2800,1600)     Metal3  24.578      2,698       222,664     1.21%
 =========================  ======  ==========  ==========  ==========  ========
 
-The analog team's GDS must therefore carry at least 2% Metal3 spread over
+On r20's GDS the same fill read 24.45% and 24.55% (3,493 and 2,894 um2
+short, 1.5% and 1.3% of the PHY area). The analog team's GDS must therefore
+carry at least 2% Metal3 spread over
 the macro, since the windows step by 400 um and each takes a different part
 of it; for the centred layout of attempt 1 the figures were 9% Activ, 10%
 Metal2 and 11% Metal3. A macro filled to the kit's usual 25% minimum on
@@ -365,8 +369,9 @@ every layer meets either with margin. The fill inside the macro must keep
 each layer's global density within the kit's range (35 to 60% on Metal1 to
 Metal5, 35 to 55% Activ, at least 15% GatPoly, 25 to 70% on TopMetal1 and
 TopMetal2). On r20's routed GDS with the fill of attempt 3 the chip read
-39.62% Activ and 44.71 to 57.62% on Metal1 to Metal5, so Metal5 leaves the
-least room below its maximum. The keep-out ring itself is part of the chip
+39.62% Activ and 44.71 to 57.62% on Metal1 to Metal5, and r22's sign-off
+read 39.62% Activ and 44.69 to 57.62% on Metal1 to Metal5, so Metal5 leaves
+the least room below its maximum. The keep-out ring itself is part of the chip
 and stays empty on Metal1 to Metal4.
 
 8.2 What is run again

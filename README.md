@@ -7,62 +7,68 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r21](runs/r21_route.png)
+![Sealed GDS of qbox_chip, run r22](runs/r22_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the figure of
-run r21, the newest clean run: `make signoff FLOW_CORES=12` on a clean clone of 1a8f57e (whose flow is that of
-6b215a1) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
-(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r21_run.rst). r20 (0cf8ce1)
-is the clean run before it (runs/r20_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
+run r22, the newest clean run: `make signoff FLOW_CORES=12` on a clean clone of 1371a06 (whose flow is that of
+ccd9702) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
+(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r22_run.rst). r21 (1a8f57e)
+is the clean run before it (runs/r21_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
 r14c database (doc/release.rst), which neither replaces, since neither is signed off. The chip is one flat level, so
 its flat timing is the sign-off's own timing of that level.
 
-| Target | Limit | Measured (r21, 1a8f57e, unless named) | r20 (0cf8ce1) | r14c (release 1.0) |
+| Target | Limit | Measured (r22, 1371a06, unless named) | r21 (1a8f57e) | r14c (release 1.0) |
 |---|---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | -0.1667 ns in the func mode at the slow corner, 7 endpoints (0.83 ns in all); not met; shift mode +0.8167 ns; typical (+2.4055 ns) and fast (+3.1311 ns) corners met | -0.2915 ns | +0.079 ns |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.0676 ns in the func mode at the slow corner (g_port[1] egress slot_queued[0] to free_map[4]); met; shift mode +0.7696 ns; typical (+2.2343 ns) and fast (+3.0115 ns) corners met | -0.1667 ns | +0.079 ns |
 | Setup at placement | within about 5% of 8.333 ns | -0.07 ns (TNS -1.75 ns) | -0.07 ns | -0.04 ns (r10) |
-| Hold, slow, typical and fast corners, func | >= 0 | +0.1863, +0.1170 and +0.0395 ns; met | +0.0683 ns at fast | -0.0018 ns at fast |
-| Hold, shift mode | >= 0 | +0.1283, +0.1170 and +0.0395 ns; met | +0.0675 ns at fast | -0.0018 ns at fast |
+| Hold, slow, typical and fast corners, func | >= 0 | +0.1886, +0.1154 and +0.0314 ns; met | +0.0395 ns at fast | -0.0018 ns at fast |
+| Hold, shift mode | >= 0 | +0.2401, +0.1153 and +0.0314 ns; met | +0.0395 ns at fast | -0.0018 ns at fast |
 | Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow); register skew 0.702 ns | 1.971 ns | 1.971 ns |
-| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | 137.2 ps slow, 96.2 ps typical, 83.0 ps fast; met | 134.0 ps slow | 287.1 ps slow |
+| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | 139.1 ps slow, 105.3 ps typical, 86.5 ps fast; met | 137.2 ps slow | 287.1 ps slow |
 | Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | 11 | 11 |
 | Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | 100 | 100 |
 | Starting utilization | 53% | 53.0% after placement (r08); 57.4% final (own check) | 57.4% | 57.0% final |
-| Static IR drop, core rails | <= 3% | 0.82% on VDD, 0.71% on VSS, at 378.1 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.83% | 0.79%, 370.0 mW |
-| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 8.85 mV avss, 6.16 mV avdd, current density 0.469 of the limit, and no TopMetal2 short (own check) | 7.06 mV, but two shorts | 9.56 mV, 0.33 |
+| Static IR drop, core rails | <= 3% | 0.825% on VDD, 0.714% on VSS, at 378.1 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.82% | 0.79%, 370.0 mW |
+| Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 8.85 mV avss, 6.16 mV avdd, current density 0.469 of the limit, and no TopMetal2 short (own check) | the same | 9.56 mV, 0.33 |
 | Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | the same | the same |
 | Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,707 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 | 80,707 |
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. r21's whole sign-off ended with SIGNOFF FAIL (20 passed; failed: clocks and electrical; open on their rows: gatesim, routing, power, ir, drc, parasitics and slack) (the
-tool's lines are in runs/r21_signoff_excerpt.txt). The failed and open items are listed below, each with its row in
-signoff/pending. Both failed checks fail on rows that r21 made stale: nothing fails any more under the pending rows
-of electrical capacitance and fanout and of clocks, and the sign-off fails a row under which nothing fails; those
-rows are removed, and electrical's remaining misses stand open on their rows. lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply pads'
-logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1). Three
-fixes written while r21 ran are committed and judged on r20's databases, but no flow run has carried them yet:
-56ddfc3 (the scan clock legs balanced after the tree), 6c9aa74 (Metal3 gap fill) and ccd9702 (design and setup
-repair in the ECO's func step). All six own checks passed on r21.
+The design is **not signed off**. No run has given SIGNOFF PASS. r22's whole sign-off ended with SIGNOFF FAIL (21
+passed; failed: slack and electrical; open on their rows: gatesim, routing, power, ir, drc and parasitics; the tool's
+lines are in runs/r22_signoff_excerpt.txt). Setup and hold are met in both modes at every corner for the first time
+in a clean run (setup +0.0676 ns, hold +0.0314 ns); slack fails only on its pending row, under which nothing fails any
+more, and that row is removed. electrical fails on one register output at 301.6 fF against 300 fF, which had no
+pending row on r22 and now has one. lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since
+(0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core
+(Lockyer-QBOX specification, section 11.1). One fix written while r22 ran is committed and judged on r21's databases,
+but no flow run has carried it yet: 3e3b777 (rebuffer chain links removed at global route and at the start of the
+ECO). All six own checks passed on r22.
 
 Closed:
 
 - `make signoff` from a clean checkout reaches the sealed GDS, the whole sign-off with `--record`, the pads-open run
-  and the own checks with no hand step (r21, 1a8f57e, 4 h 8 min to the sealed GDS at 12 threads; r20 likewise).
-- Hold in both modes at every corner on both clean runs (r21: worst +0.0395 ns; r20 +0.0675 ns; r14b -0.152 ns;
-  r14c -0.0018 ns), by the egress SRAMs on the gate copy of their feeding registers and the hold ECO in the chain.
-- Clock-pin slew at every corner, SRAM clock pins included (r21: 137.2 ps slow; r14c 287.1 ps), since the
+  and the own checks with no hand step (r22, 1371a06, 5 h 32 min to the sealed GDS at 12 threads beside scratch
+  runs; r21 and r20 likewise).
+- Setup in both modes at every corner (r22: +0.0676 ns func slow; r21 -0.1667 ns; r20 -0.2915 ns), after the design
+  and setup repair in the ECO's func step (ccd9702: 19 design buffers, 3 resized, 1 pin swap).
+- Hold in both modes at every corner on the last three clean runs (r22: worst +0.0314 ns; r21 +0.0395 ns; r14b
+  -0.152 ns; r14c -0.0018 ns), by the egress SRAMs on the gate copy of their feeding registers and the hold ECO in
+  the chain.
+- Clock-pin slew at every corner, SRAM clock pins included (r22: 139.1 ps slow; r14c 287.1 ps), since the
   clock-slew buffers serve clusters of nearby sinks; the sign-off's clock-pin slew passes.
-- Shift-mode port skew: passes on r21 at 1.1214 ns against 1.2 ns (r20: 1.3929 ns behind g_rx_mux[3]); 56ddfc3 balances the scan
-  clock legs so that it does not rest on where the placer puts the legs' delay cells.
-- Analog straps: no TopMetal2 short (the own check and the sign-off's routing check), and lvs passes 25 of 25 on r21,
-  since the straps nest by rail (6b215a1); r20 had two shorts.
+- Shift-mode port skew: 0.6221 ns on r22 against 1.2 ns (r21 1.1214 ns; r20 1.3929 ns behind g_rx_mux[3]), since
+  the scan clock legs are balanced after the tree (56ddfc3).
+- SRAM data-pin slew: the four A_DIN pins of the ring-0 way-0 key SRAM (r21: up to 0.7231 ns against 0.5952 ns)
+  pass on r22 after the ECO's design repair.
+- Analog straps: no TopMetal2 short (the own check and the sign-off's routing check), and lvs passes 25 of 25 on r22
+  and r21, since the straps nest by rail (6b215a1); r20 had two shorts.
 - Clock fanout: the SPI tree's root is split into two buffers of 8 (c7e14e5); the sign-off's fanout passes.
-- PHY output load and register output load: no PHY pin over its Liberty's 200 fF and no cell output over 300 fF
-  (r20: dq_key_q[0][84]/Q 328.1 fF; r14c: u_phy1/rx0_d_o[3] 216.6 fF).
-- Antenna: no net over the ratio (r21 sign-off).
+- PHY output load: no PHY pin over its Liberty's 200 fF (r14c: u_phy1/rx0_d_o[3] 216.6 fF).
+- Antenna: no net over the ratio (r22 sign-off).
 - Specification, interface and integration documents in doc/, with the design review table; the release note of
   release 1.0 (doc/release.rst), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
@@ -70,43 +76,41 @@ Closed:
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
   below the taps; insertion 1.971 ns against 3.0 ns.
-- Routing on Metal2 to Metal5 with the router ending at no violation (r21: 12 iterations, one antenna round, and
+- Routing on Metal2 to Metal5 with the router ending at no violation (r22: 15 iterations, two antenna rounds, and
   each ECO step at 0), the 16 serial lanes drawn and routed, the kit's seal ring and the own fill
   (runs/gds_finish.rst).
 - The 16 lanes in the sealed GDS, each continuous from its PHY pin to one bond pad (`make check-lanes`), and no
   signal wiring on TopMetal1 or TopMetal2 (`make check-routing-layers`), both in `make own-checks` and passing on
-  r21, each shown failing on a broken copy (runs/closure_checks.rst).
+  r22, each shown failing on a broken copy (runs/closure_checks.rst).
 - The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
   the placement check asks for, with its reason (runs/closure_checks.rst).
-- The final netlist's bench (24 items), power (378.1 mW) and core IR drop (0.82%), by the sign-off on a copy with
-  the analog supply pad pins open (`make signoff-pads-open`, r21); see the 'tool:' rows below.
-- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 or r21.
+- The final netlist's bench (24 items), power (378.1 mW) and core IR drop (0.825%), by the sign-off on a copy with
+  the analog supply pad pins open (`make signoff-pads-open`, r22); see the 'tool:' rows below.
+- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20, r21 or r22.
 
 Open (each stands in signoff/pending with its figure and cause):
 
-- Setup, func mode, slow corner: -0.1667 ns on 7 endpoints (u_core/g_port[1].u_egress/start_q[1] to port_enable the
-  worst). That path passes 27 single-fanout rebuffer cells in series (rebuffer29476 to rebuffer29501 and
-  rebuffer27188, 0.11 to 0.16 ns each, about 3.3 ns), which the setup repair at global route strung; r20's worst
-  global-route path had the same chain. Removing every chain at global route did not help on r20 (runs/r20_run.rst,
-  section 3); a scratch removal of only the 70 chain cells whose driver and load lie within 30 um, on r21's routed
-  database, stopped in the incremental global router (GRT-0703) and gave no figure. ccd9702 adds a setup repair to
-  the ECO (on r20's routed database -0.29 to -0.16 ns once routed; not yet in a flow run).
-- Electrical, slow corner, both modes: four data pins of the ring-0 way-0 key SRAM at up to 0.7231 ns against its
-  0.5952 ns (r20: 0.7368 ns), on nets that run round a PHY corner; the ECO of r21 does no design repair. ccd9702
-  adds it (on r20's routed database the four pins came within the limit; not yet in a flow run).
-- drc: 2 density items, M3Fil.h at 23.953% and 23.736% against 25% in the windows (400,800)-(1200,1600) and
-  (2000,800)-(2800,1600) um, each holding part of a PHY whose abstract GDS has no fill; three layouts were tried
-  (doc/integration.rst, section 8.1), the last (6c9aa74, Metal3 gap fill cut to 5 um pieces, not yet in a flow run)
-  reads 24.45% and 24.55% on r20's routed GDS, so the PHY's own GDS must add about 1.5% Metal3; the main deck found
-  nothing else.
-- 'tool:' rows: the sign-off builds its gate-level model of sg13g2_IOPadAnalog from the kit's Liberty function
-  "(pad)", which reads 'assign n = n' on each analog rail, so the final netlist's gatesim, power and ir do not
-  build (`make signoff-pads-open` stands in, passing on r21); routing's top_layer counts the signal ports on the
-  bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on r21); the 16 lane nets are extracted only
-  in part because their bond-pad pin is joined inside the kit's cells, so the lane pins read 200 ns of slew
-  (`make check-lanes` stands in, passing on r21).
+- Electrical, slow corner, both modes: the register output u_core/g_ring[0].u_table/key_addr_q[3]/Q (sg13g2_sdfrbpq_1)
+  drives 301.6 fF against Liberty's 300 fF, 292.6 fF of it the wire to a buffer about 770 um away. The ECO's design
+  repair, whose target is 270 fF, counts the net and leaves it (a scratch repair_design on r22's routed database
+  did the same); why was not traced, and no fix is written. sg13g2_sdfrbpq_2 allows 600 fF on Q.
+- drc: 2 density items, M3Fil.h at 24.803% and 24.578% against 25% in the windows (400,800)-(1200,1600) and
+  (2000,800)-(2800,1600) um (r21: 23.953% and 23.736%), each holding part of a PHY whose abstract GDS has no fill;
+  three layouts were tried (doc/integration.rst, section 8.1), the third (6c9aa74, Metal3 gap fill cut to 5 um
+  pieces) in r22, so the PHY's own GDS must add 0.53% and 1.21% of Metal3 over the part of its outline in each
+  window; the main deck found nothing else. A miss with its best figure.
+- 'tool:' rows, tried again on r22 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
+  sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
+  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r22); routing's
+  top_layer counts the signal ports on the bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on
+  r22); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
+  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r22).
+- 3e3b777 (rebuffer chain links) is in no flow run yet. r21's worst path passed 26 such links that the setup
+  repair at global route had strung within 30 x 30 um; on r21's tree database the global-route stage with the fix
+  ends at +0.04 ns instead of -0.48 ns, and on r21's routed database the ECO's chains step reads -0.14 ns against
+  -0.17 ns (runs/r22_run.rst, section 6). r22 met setup without it, with 86 chained cells left on no failing path.
 - Release 1.0 (r14c): its release run ended with SIGNOFF FAIL on its rows (runs/r14c_release_excerpt.txt); no
-  release is built from r20 or r21.
+  release is built from r20, r21 or r22.
 - Known weaknesses, found by review, by the models or by probes, and not changed: an INSERTED way is never replaced
   before it expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a
   partner copy's lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in
@@ -117,7 +121,7 @@ Open (each stands in signoff/pending with its figure and cause):
   at y 1171.8 um) the longest lane is 646.1 um, and after placement 12 nets with no buffer still join cells on both
   sides of a PHY. The egress gate copy u_gate_copy8 of port 3 serves registers 250 um apart (slot_stamp and
   u_order registers just below u_phy2 and the rest at y 690 to 880 um), and its tree's clock arrivals spread over
-  0.434 ns (r20, slow), against 0.1 ns or less on most copies; the worst setup path of r20 was launched there.
+  0.434 ns (r20, slow), against 0.1 ns or less on most copies.
 
 ## Building and testing
 
@@ -139,7 +143,9 @@ below the centre) in 27.5 minutes, and on a clean clone of 66b745d in 30.2 minut
 6.5, placement 17.4, early run 3.8, scan shift 2.7) beside that run; on a clean clone of 6b215a1 (the flow of run r21) in 32.5 minutes (function group 6.3, placement 19.3,
 early run 3.6, scan shift 2.8) beside the sign-off of r20; and on a clean clone of ccd9702 (the three fixes written
 while r21 ran) in 29.5 minutes (function group 7.8, placement 15.4, early run 3.2, scan shift 2.5) beside the sign-off
-of r21; later commits change only documents, run records and signoff/pending.
+of r21; and on a clean clone of 3e3b777 (rebuffer chain links) in 31 minutes (function group 7.1, placement
+17.5, early run 3.5, scan shift 2.3) beside run r22; later commits change only comments, documents, run records and
+signoff/pending.
 
 Other targets:
 
@@ -147,7 +153,7 @@ Other targets:
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
-| `make eco` | timing ECO on the routed database (flow/eco.tcl), shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves those out); in the chain of `make finish` |
+| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish` |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
 | `make handoff` | hand-off set in build/handoff: sealed GDS, DEF, LEF abstract, Liberty models of both modes at three corners, netlists, SPEF per corner, one SDC per mode, PHY views, pad-to-lead list with its check, SHA-256 manifest, read-back (`make handoff-files FLOW_RESULTS=...` on an existing result) |
 | `make signoff-pads-open` | the sign-off's gatesim, power and ir on a copy of the final database with the analog supply pad pins open (scripts/open_analog_pads.tcl) |
