@@ -267,6 +267,17 @@ if { $mode eq "func" && $kind eq "full" } {
   set_max_transition 100 [current_design]
   set_max_capacitance 100 [current_design]
   repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
+  # Drivers whose extracted load the repair left above Liberty's limit less
+  # the same margin are sized up (flow/cap_drivers.tcl). On r22's routed
+  # database the repair left key_addr_q[3]/Q of the ring-0 table at
+  # 301.6 fF (sign-off limit 300 fF); the placement estimate of that net is
+  # 144.7 fF, which is consistent with the repair planning its buffers on
+  # its own estimate of the wire rather than the SPEF. A scratch run of this
+  # step on that database (ECO's own slow SPEF after routing) resized 3
+  # registers, sg13g2_sdfrbpq_1 to _2 (281.3, 301.6 and 292.0 fF), and left
+  # none over 270 fF.
+  source $::env(PROJECT_DIR)/flow/cap_drivers.tcl
+  ::cap_upsize_drivers [lindex $::env(SLOW_LIB_FILES) 0] slow $::env(QBOX_ECO_DESIGN_MARGIN)
   # Back to the limits of flow/parasitics.tcl for the repairs that follow
   set_max_transition 1.2 [current_design]
   set_max_capacitance 0.2 [current_design]
