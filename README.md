@@ -44,9 +44,11 @@ in a clean run (setup +0.0676 ns, hold +0.0314 ns); slack fails only on its pend
 more, and that row is removed. electrical fails on one register output at 301.6 fF against 300 fF, which had no
 pending row on r22 and now has one. lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since
 (0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core
-(Lockyer-QBOX specification, section 11.1). One fix written while r22 ran is committed and judged on r21's databases,
-but no flow run has carried it yet: 3e3b777 (rebuffer chain links removed at global route and at the start of the
-ECO). All six own checks passed on r22.
+(Lockyer-QBOX specification, section 11.1). Two fixes are committed and judged on scratch runs, but no finished
+flow run has carried them yet: 3e3b777 (rebuffer chain links removed at global route and at the start of the ECO,
+judged on r21's databases) and cc92ac7 (register and gate outputs sized up in the ECO where the extracted load stays
+above Liberty's limit less 10%, judged on r22's routed database). Run r23, a clean `make signoff` of cc92ac7, carries
+both. All six own checks passed on r22.
 
 Closed:
 
@@ -93,7 +95,11 @@ Open (each stands in signoff/pending with its figure and cause):
 - Electrical, slow corner, both modes: the register output u_core/g_ring[0].u_table/key_addr_q[3]/Q (sg13g2_sdfrbpq_1)
   drives 301.6 fF against Liberty's 300 fF, 292.6 fF of it the wire to a buffer about 770 um away. The ECO's design
   repair, whose target is 270 fF, counts the net and leaves it (a scratch repair_design on r22's routed database
-  did the same); why was not traced, and no fix is written. sg13g2_sdfrbpq_2 allows 600 fF on Q.
+  did the same). The net's placement estimate is 144.7 fF, which is consistent with the repair planning its buffers
+  on its own estimate of the wire rather than the extracted one; this was not traced further. Fix in cc92ac7, not yet
+  in a finished run: after the design repair the ECO sizes up each driver still above Liberty's limit less 10% at
+  the slow corner (flow/cap_drivers.tcl); on r22's routed database it resized 3 registers sg13g2_sdfrbpq_1 to _2
+  (600 fF on Q) and left none over 270 fF.
 - drc: 2 density items, M3Fil.h at 24.803% and 24.578% against 25% in the windows (400,800)-(1200,1600) and
   (2000,800)-(2800,1600) um (r21: 23.953% and 23.736%), each holding part of a PHY whose abstract GDS has no fill;
   three layouts were tried (doc/integration.rst, section 8.1), the third (6c9aa74, Metal3 gap fill cut to 5 um
