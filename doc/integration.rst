@@ -341,22 +341,23 @@ window holds a PHY. Three layouts were tried:
    maximum and kept 0.46 um from other Metal3 (scripts/finish_gds.py,
    GAP_BY_LAYER), run on r20's routed GDS with the kit's density deck and
    its Metal filler table (no violation): the same 2 items at 24.45% and
-   24.55%; in the clean run r22 (whole sign-off) at 24.803% and 24.578%.
+   24.55%; in the clean runs r22 and r23 (whole sign-off) at 24.803% and
+   24.578%, and 24.805% and 24.575%.
 
 The windows that fail hold 35 to 38% PHY outline and about 6% more of
 empty keep-out ring on Metal3; the SRAMs in them (13 to 14%) carry about
 41% Metal3 and the routed core the rest 42 to 45% (attempt 3 on r20's
-GDS). The table gives, for attempt 3 in run r22, the area that is short and
+GDS). The table gives, for attempt 3 in run r23, the area that is short and
 the density that the part of the PHY outline inside each window must add
 (the PHY area inside each window as measured on r20, whose floorplan r22
-keeps).
+and r23 keep).
 
 =========================  ======  ==========  ==========  ==========  ========
 Window (um)                Layer   Attempt 3   Short       PHY inside  Needed
-                                   r22 (%)     (um2)       (um2)       in PHY
+                                   r23 (%)     (um2)       (um2)       in PHY
 =========================  ======  ==========  ==========  ==========  ========
-(400,800)-(1200,1600)      Metal3  24.803      1,260       239,792     0.53%
-(2000,800)-(2800,1600)     Metal3  24.578      2,698       222,664     1.21%
+(400,800)-(1200,1600)      Metal3  24.805      1,245       239,792     0.52%
+(2000,800)-(2800,1600)     Metal3  24.575      2,719       222,664     1.22%
 =========================  ======  ==========  ==========  ==========  ========
 
 On r20's GDS the same fill read 24.45% and 24.55% (3,493 and 2,894 um2

@@ -7,70 +7,73 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r22](runs/r22_route.png)
+![Sealed GDS of qbox_chip, run r23](runs/r23_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the figure of
-run r22, the newest clean run: `make signoff FLOW_CORES=12` on a clean clone of 1371a06 (whose flow is that of
-ccd9702) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
-(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r22_run.rst). r21 (1a8f57e)
-is the clean run before it (runs/r21_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
+run r23, the newest clean run: `make signoff FLOW_CORES=12` on a clean clone of cc92ac7 (whose flow is that of
+cc92ac7) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
+(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r23_run.rst). r22 (1371a06)
+is the clean run before it (runs/r22_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
 r14c database (doc/release.rst), which neither replaces, since neither is signed off. The chip is one flat level, so
 its flat timing is the sign-off's own timing of that level.
 
-| Target | Limit | Measured (r22, 1371a06, unless named) | r21 (1a8f57e) | r14c (release 1.0) |
+| Target | Limit | Measured (r23, cc92ac7, unless named) | r22 (1371a06) | r14c (release 1.0) |
 |---|---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.0676 ns in the func mode at the slow corner (g_port[1] egress slot_queued[0] to free_map[4]); met; shift mode +0.7696 ns; typical (+2.2343 ns) and fast (+3.0115 ns) corners met | -0.1667 ns | +0.079 ns |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.1319 ns in the func mode at the slow corner (ring-0 table dq_key_q[0][96] to key_addr_q[7]); met; shift mode +0.7965 ns; typical (+2.1799 ns) and fast (+2.9813 ns) corners met | +0.0676 ns | +0.079 ns |
 | Setup at placement | within about 5% of 8.333 ns | -0.07 ns (TNS -1.75 ns) | -0.07 ns | -0.04 ns (r10) |
-| Hold, slow, typical and fast corners, func | >= 0 | +0.1886, +0.1154 and +0.0314 ns; met | +0.0395 ns at fast | -0.0018 ns at fast |
-| Hold, shift mode | >= 0 | +0.2401, +0.1153 and +0.0314 ns; met | +0.0395 ns at fast | -0.0018 ns at fast |
+| Hold, slow, typical and fast corners, func | >= 0 | +0.1873, +0.1503 and +0.0562 ns; met | +0.0314 ns at fast | -0.0018 ns at fast |
+| Hold, shift mode | >= 0 | +0.1172, +0.1369 and +0.0562 ns; met | +0.0314 ns at fast | -0.0018 ns at fast |
 | Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow); register skew 0.702 ns | 1.971 ns | 1.971 ns |
-| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | 139.1 ps slow, 105.3 ps typical, 86.5 ps fast; met | 137.2 ps slow | 287.1 ps slow |
+| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | 139.4 ps slow, 105.5 ps typical, 86.6 ps fast; met | 139.1 ps slow | 287.1 ps slow |
 | Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | 11 | 11 |
 | Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | 100 | 100 |
 | Starting utilization | 53% | 53.0% after placement (r08); 57.4% final (own check) | 57.4% | 57.0% final |
-| Static IR drop, core rails | <= 3% | 0.825% on VDD, 0.714% on VSS, at 378.1 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.82% | 0.79%, 370.0 mW |
+| Static IR drop, core rails | <= 3% | 0.825% on VDD, 0.713% on VSS, at 378.1 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.825% | 0.79%, 370.0 mW |
 | Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 8.85 mV avss, 6.16 mV avdd, current density 0.469 of the limit, and no TopMetal2 short (own check) | the same | 9.56 mV, 0.33 |
 | Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | the same | the same |
 | Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,707 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 | 80,707 |
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. r22's whole sign-off ended with SIGNOFF FAIL (21
-passed; failed: slack and electrical; open on their rows: gatesim, routing, power, ir, drc and parasitics; the tool's
-lines are in runs/r22_signoff_excerpt.txt). Setup and hold are met in both modes at every corner for the first time
-in a clean run (setup +0.0676 ns, hold +0.0314 ns); slack fails only on its pending row, under which nothing fails any
-more, and that row is removed. electrical fails on one register output at 301.6 fF against 300 fF, which had no
-pending row on r22 and now has one. lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since
-(0d5daed) removes the analog supply pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core
-(Lockyer-QBOX specification, section 11.1). Two fixes are committed and judged on scratch runs, but no finished
-flow run has carried them yet: 3e3b777 (rebuffer chain links removed at global route and at the start of the ECO,
-judged on r21's databases) and cc92ac7 (register and gate outputs sized up in the ECO where the extracted load stays
-above Liberty's limit less 10%, judged on r22's routed database). Run r23, a clean `make signoff` of cc92ac7, carries
-both. All six own checks passed on r22.
+The design is **not signed off**. No run has given SIGNOFF PASS. r23's whole sign-off ended with SIGNOFF FAIL (22
+passed; failed: electrical; open on their rows: gatesim, routing, power, ir, drc and parasitics; the tool's lines are in runs/r23_signoff_excerpt.txt). electrical failed only on its pending row (the register
+output over 300 fF of r22), under which nothing fails any more, and that row is removed; a run of the electrical
+check alone on r23's build with the row removed ended with electrical open on its 'tool:' rows only. Every other check
+that did not pass was open on its pending row: the 'tool:' rows and the density miss. Setup and hold are met in both
+modes at every corner (setup +0.1319 ns, hold +0.0562 ns), no pin is over its capacitance limit,
+and lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply
+pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+All six own checks passed on r23.
 
 Closed:
 
 - `make signoff` from a clean checkout reaches the sealed GDS, the whole sign-off with `--record`, the pads-open run
-  and the own checks with no hand step (r22, 1371a06, 5 h 32 min to the sealed GDS at 12 threads beside scratch
-  runs; r21 and r20 likewise).
-- Setup in both modes at every corner (r22: +0.0676 ns func slow; r21 -0.1667 ns; r20 -0.2915 ns), after the design
-  and setup repair in the ECO's func step (ccd9702: 19 design buffers, 3 resized, 1 pin swap).
-- Hold in both modes at every corner on the last three clean runs (r22: worst +0.0314 ns; r21 +0.0395 ns; r14b
-  -0.152 ns; r14c -0.0018 ns), by the egress SRAMs on the gate copy of their feeding registers and the hold ECO in
-  the chain.
-- Clock-pin slew at every corner, SRAM clock pins included (r22: 139.1 ps slow; r14c 287.1 ps), since the
+  and the own checks with no hand step (r23, cc92ac7, 4 h 55 min to the sealed GDS at 12 threads; r22, r21 and r20
+  likewise).
+- Setup in both modes at every corner (r23: +0.1319 ns func slow; r22 +0.0676 ns; r21 -0.1667 ns), after
+  the rebuffer chain links are taken out at global route (3e3b777: the stage ends at -0.04 ns against r22's -0.29 ns)
+  and the design and setup repair in the ECO's func step (ccd9702).
+- Hold in both modes at every corner on the last three clean runs (r23: worst +0.0562 ns; r22 +0.0314 ns;
+  r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress SRAMs on the gate copy of their feeding registers and the hold ECO
+  in the chain.
+- Output load: no cell output over its Liberty capacitance limit (r22: key_addr_q[3]/Q of the ring-0 table at
+  301.6 fF against 300 fF). The ECO's design repair counted that net and left it; its placement estimate was
+  144.7 fF against 301.6 fF extracted, which is consistent with the repair planning its buffers on its own estimate
+  of the wire (not traced further). Since cc92ac7 the ECO sizes up each driver still above Liberty's limit less 10%
+  at the slow corner (flow/cap_drivers.tcl): on r23 5 registers, sg13g2_sdfrbpq_1 to _2, that net among them.
+- Clock-pin slew at every corner, SRAM clock pins included (r23: 139.4 ps slow; r14c 287.1 ps), since the
   clock-slew buffers serve clusters of nearby sinks; the sign-off's clock-pin slew passes.
-- Shift-mode port skew: 0.6221 ns on r22 against 1.2 ns (r21 1.1214 ns; r20 1.3929 ns behind g_rx_mux[3]), since
+- Shift-mode port skew: 0.5737 ns on r23 against 1.2 ns (r22 0.6221 ns; r20 1.3929 ns behind g_rx_mux[3]), since
   the scan clock legs are balanced after the tree (56ddfc3).
 - SRAM data-pin slew: the four A_DIN pins of the ring-0 way-0 key SRAM (r21: up to 0.7231 ns against 0.5952 ns)
-  pass on r22 after the ECO's design repair.
-- Analog straps: no TopMetal2 short (the own check and the sign-off's routing check), and lvs passes 25 of 25 on r22
-  and r21, since the straps nest by rail (6b215a1); r20 had two shorts.
+  pass on r22 and r23 after the ECO's design repair.
+- Analog straps: no TopMetal2 short (the own check and the sign-off's routing check), and lvs passes on r23, r22 and
+  r21, since the straps nest by rail (6b215a1); r20 had two shorts.
 - Clock fanout: the SPI tree's root is split into two buffers of 8 (c7e14e5); the sign-off's fanout passes.
 - PHY output load: no PHY pin over its Liberty's 200 fF (r14c: u_phy1/rx0_d_o[3] 216.6 fF).
-- Antenna: no net over the ratio (r22 sign-off).
+- Antenna: no net over the ratio (r23 sign-off).
 - Specification, interface and integration documents in doc/, with the design review table; the release note of
   release 1.0 (doc/release.rst), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
@@ -78,45 +81,34 @@ Closed:
   mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
   below the taps; insertion 1.971 ns against 3.0 ns.
-- Routing on Metal2 to Metal5 with the router ending at no violation (r22: 15 iterations, two antenna rounds, and
+- Routing on Metal2 to Metal5 with the router ending at no violation (r23: 12 iterations, two antenna rounds, and
   each ECO step at 0), the 16 serial lanes drawn and routed, the kit's seal ring and the own fill
   (runs/gds_finish.rst).
 - The 16 lanes in the sealed GDS, each continuous from its PHY pin to one bond pad (`make check-lanes`), and no
   signal wiring on TopMetal1 or TopMetal2 (`make check-routing-layers`), both in `make own-checks` and passing on
-  r22, each shown failing on a broken copy (runs/closure_checks.rst).
+  r23, each shown failing on a broken copy (runs/closure_checks.rst).
 - The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
   the placement check asks for, with its reason (runs/closure_checks.rst).
 - The final netlist's bench (24 items), power (378.1 mW) and core IR drop (0.825%), by the sign-off on a copy with
-  the analog supply pad pins open (`make signoff-pads-open`, r22); see the 'tool:' rows below.
-- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20, r21 or r22.
+  the analog supply pad pins open (`make signoff-pads-open`, r23); see the 'tool:' rows below.
+- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r23.
 
 Open (each stands in signoff/pending with its figure and cause):
 
-- Electrical, slow corner, both modes: the register output u_core/g_ring[0].u_table/key_addr_q[3]/Q (sg13g2_sdfrbpq_1)
-  drives 301.6 fF against Liberty's 300 fF, 292.6 fF of it the wire to a buffer about 770 um away. The ECO's design
-  repair, whose target is 270 fF, counts the net and leaves it (a scratch repair_design on r22's routed database
-  did the same). The net's placement estimate is 144.7 fF, which is consistent with the repair planning its buffers
-  on its own estimate of the wire rather than the extracted one; this was not traced further. Fix in cc92ac7, not yet
-  in a finished run: after the design repair the ECO sizes up each driver still above Liberty's limit less 10% at
-  the slow corner (flow/cap_drivers.tcl); on r22's routed database it resized 3 registers sg13g2_sdfrbpq_1 to _2
-  (600 fF on Q) and left none over 270 fF.
-- drc: 2 density items, M3Fil.h at 24.803% and 24.578% against 25% in the windows (400,800)-(1200,1600) and
-  (2000,800)-(2800,1600) um (r21: 23.953% and 23.736%), each holding part of a PHY whose abstract GDS has no fill;
+- drc: 2 density items, M3Fil.h at 24.805% and 24.575% against 25% in the windows (400,800)-(1200,1600) and
+  (2000,800)-(2800,1600) um (r22: 24.803% and 24.578%), each holding part of a PHY whose abstract GDS has no fill;
   three layouts were tried (doc/integration.rst, section 8.1), the third (6c9aa74, Metal3 gap fill cut to 5 um
-  pieces) in r22, so the PHY's own GDS must add 0.53% and 1.21% of Metal3 over the part of its outline in each
-  window; the main deck found nothing else. A miss with its best figure.
-- 'tool:' rows, tried again on r22 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
+  pieces) in r22 and r23, so the PHY's own GDS must add 0.52% and 1.22% of Metal3 over the part of its outline in
+  each window; the main deck found nothing else. A miss with its best figure.
+- 'tool:' rows, tried again on r23 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
-  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r22); routing's
+  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r23); routing's
   top_layer counts the signal ports on the bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on
-  r22); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
-  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r22).
-- 3e3b777 (rebuffer chain links) is in no flow run yet. r21's worst path passed 26 such links that the setup
-  repair at global route had strung within 30 x 30 um; on r21's tree database the global-route stage with the fix
-  ends at +0.04 ns instead of -0.48 ns, and on r21's routed database the ECO's chains step reads -0.14 ns against
-  -0.17 ns (runs/r22_run.rst, section 6). r22 met setup without it, with 86 chained cells left on no failing path.
+  r23); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
+  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r23).
 - Release 1.0 (r14c): its release run ended with SIGNOFF FAIL on its rows (runs/r14c_release_excerpt.txt); no
-  release is built from r20, r21 or r22.
+  release is built from r20 to r23. With the capacitance row removed, every check of r23 that did not pass stands
+  on a pending row, so a release run, which allows nothing open, would not pass either.
 - Known weaknesses, found by review, by the models or by probes, and not changed: an INSERTED way is never replaced
   before it expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a
   partner copy's lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in
