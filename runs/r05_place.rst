@@ -39,15 +39,15 @@ clock tree; on r03 ORFS's repair_timing took the slow corner from -11.6 to
 admission path of the egress (start of a crossing to the block map) needs a
 register stage of its own in the RTL.
 
-==================  ==========  ==========
-Item                r03         r05
-==================  ==========  ==========
-Setup WNS, clk_core -11.578 ns  -11.018 ns
-Setup TNS           -17658 ns   -21872 ns
-Logic cells         78,881      80,992
-Flops               15,079      16,105
-Scan chains         none        4, stitched
-==================  ==========  ==========
+====================  ==========  ==========
+Item                  r03         r05
+====================  ==========  ==========
+Setup WNS, clk_core   -11.578 ns  -11.018 ns
+Setup TNS             -17658 ns   -21872 ns
+Logic cells           78,881      80,992
+Flops                 15,079      16,105
+Scan chains           none        4, stitched
+====================  ==========  ==========
 
 Not run: hold (no clock tree), global routing, any sign-off group beyond the
 early run.

@@ -22,14 +22,14 @@ run's grid check passes.
 
 Repair rounds on the slow corner, placement parasitics, ideal clocks:
 
-=====================================  ===========  ===========
-Step                                   WNS (ns)     TNS (ns)
-=====================================  ===========  ===========
-Legal placement, before repair         -9.18        -19,971
-Round 1, 131 chained rebuffers removed -0.64
-Round 2, 29 chained rebuffers removed  -0.02
-Final repair and legalization          -0.07        -1.20
-=====================================  ===========  ===========
+=======================================  ===========  ===========
+Step                                     WNS (ns)     TNS (ns)
+=======================================  ===========  ===========
+Legal placement, before repair           -9.18        -19,971
+Round 1, 131 chained rebuffers removed   -0.64
+Round 2, 29 chained rebuffers removed    -0.02
+Final repair and legalization            -0.07        -1.20
+=======================================  ===========  ===========
 
 The -0.07 ns is 0.8% of the 8.333 ns period, with the scan flops, clock gates,
 5% derates and 250 ps of setup uncertainty in. The worst endpoints are in the

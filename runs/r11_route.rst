@@ -200,9 +200,9 @@ parasitics", printed at the clock buffers and after the design repair): the
 worst path after the ECO, u_core/g_port[2].u_ingress/x_valid to
 u_core/g_port[0].u_egress/too_long[0] (-1.447 ns), passes a new
 fanout26587 (sg13g2_buf_1) that drives 320 fF with 2.0 ns of slew. The
-clock-pin step's pattern */GATE* also matched the clock gates' enable pins,
+clock-pin step's pattern ``*/GATE*`` also matched the clock gates' enable pins,
 so some of its 26 buffers went on enable nets (functionally neutral); the
-pattern is now */GATE_N, the lockup latches' clock pin. What follows: the
+pattern is now ``*/GATE_N``, the lockup latches' clock pin. What follows: the
 ECO must give each net it creates or changes an estimate (global-route
 parasitics for those nets) or repair by sizing alone, and r12 is not used.
 

@@ -115,23 +115,23 @@ The sign-off's timing groups on the final database
 -D results=...`, build/signoff_r14b_timing) read setup as met everywhere.
 The figures below are the sign-off's, against r11's.
 
-==========================================  ==============  ==============
-Figure                                      r11             r14b
-==========================================  ==============  ==============
-Setup, func, slow corner                    -0.861 ns       +0.068 ns
-Setup, func, typical and fast               met             +2.130, +2.869
-Setup, shift, slow corner                   met             +1.184 ns
-Setup endpoints missing                     644             0
-Hold, func (slow, typical, fast)            -0.043, -0.028, -0.152, -0.127,
-                                            -0.028 ns       -0.099 ns
-Hold, shift (slow, typical, fast)           -0.043, -0.028, -0.152, -0.127,
-                                            -0.047 ns       -0.099 ns
-Clock-pin slew, typical                     315 ps (9)      192.5 ps (3)
-Shift-mode port skew                        1.574 ns        1.090 ns
-Pins over Liberty capacitance               83              1
-Pins over Liberty slew (lane pins aside)    188             0
-Antenna nets                                1 (200.43)      1 (227.60)
-==========================================  ==============  ==============
+==========================================  ================  ==============
+Figure                                      r11               r14b
+==========================================  ================  ==============
+Setup, func, slow corner                    -0.861 ns         +0.068 ns
+Setup, func, typical and fast               met               +2.130, +2.869
+Setup, shift, slow corner                   met               +1.184 ns
+Setup endpoints missing                     644               0
+Hold, func (slow, typical, fast)            -0.043, -0.028,   -0.152, -0.127,
+                                            -0.028 ns         -0.099 ns
+Hold, shift (slow, typical, fast)           -0.043, -0.028,   -0.152, -0.127,
+                                            -0.047 ns         -0.099 ns
+Clock-pin slew, typical                     315 ps (9)        192.5 ps (3)
+Shift-mode port skew                        1.574 ns          1.090 ns
+Pins over Liberty capacitance               83                1
+Pins over Liberty slew (lane pins aside)    188               0
+Antenna nets                                1 (200.43)        1 (227.60)
+==========================================  ================  ==============
 
 The worst setup path is now u_core/g_port[0].u_egress/port_source[0] to
 mem_wdata[19], and the transmit paths into the PHYs have 2.1 ns or more at

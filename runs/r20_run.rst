@@ -39,51 +39,51 @@ global-route parasitics, the ECO against OpenRCX extraction of the routed
 database, capacitance scaled 1.12 at the slow corner and 0.88 at the fast
 one). The times are those of the stage logs at 12 threads.
 
-=================================  ===================================  ======================================
-Stage                              r18 (bec41da)                        r20 (0cf8ce1)
-=================================  ===================================  ======================================
-Synthesis, grid, placement         -0.07 ns, TNS -1.75 after the        the same (-0.07 ns, TNS -1.75); 12
-                                   placement repair                     crossing nets left with no buffer;
-                                                                        synthesis 2 min 50 s, grid 2 min 6 s,
-                                                                        global placement 3 min 11 s, repair
-                                                                        and legalization 15 min 39 s
-Tree, end of step                  -0.07 ns, hold +0.10                 -0.07 ns, hold +0.10 (13 clock-slew
-                                                                        buffers; 191 chained rebuffer cells
-                                                                        removed after setup round 1); 15 min
-                                                                        46 s; shift repair +0.20 ns setup,
-                                                                        +0.10 ns hold, 2 min 12 s
-Global route, before its repair    -1.91 ns, TNS -1362, hold -0.08      -1.79 ns, TNS -1243, hold -0.36
-Design repair at global route      285 buffers, 27 min                  304 buffers in 358 nets, 120 resized
-After the setup repair             -0.23 ns, TNS -2.49                  -0.43 ns, TNS -3.98 (368 buffers
-                                                                        inserted, 759 resized, 189 pin swaps;
-                                                                        RSZ-0062: not all setup violations
-                                                                        repaired)
-After the hold repair and antennas hold -0.15 ns                        -0.42 ns, hold -0.47 (global-route
-                                                                        parasitics; the placement estimate of
-                                                                        the same database reads -0.40 ns and
-                                                                        hold +0.10); 264 diodes; stage 1 h 10
-                                                                        min 33 s
-Detailed route                     0 violations after 22 iterations     0 violations after 7 iterations
-                                                                        (30,255 after the first); 44 nets over
-                                                                        the antenna ratio, 73 diodes, one
-                                                                        round, 0 violations; 1 h 3 min 43 s
-ECO, shift mode, before            -                                    hold -0.02 slow, -0.05 typical, -0.08
-                                                                        fast; setup +0.79 ns
-ECO, shift mode, after             -                                    89 cells on 105 endpoints (RSZ-0064:
-                                                                        not all within the 0.1 ns margin);
-                                                                        hold +0.07, +0.13, +0.06 ns; router
-                                                                        0 violations after one antenna round;
-                                                                        40 min
-ECO, func mode, before             -                                    setup -0.32 ns slow (clk_core, TNS
-                                                                        -0.71); hold +0.19 slow, +0.07 typical,
-                                                                        -0.08 fast (clk_tx2)
-ECO, func mode, after              -                                    3 clock-slew buffers, 20 hold buffers,
-                                                                        23 nets routed again, router 0
-                                                                        violations with no antenna round;
-                                                                        setup -0.29 ns slow (TNS -0.59), hold
-                                                                        +0.19 slow, +0.14 typical, +0.06
-                                                                        fast; 22 min
-=================================  ===================================  ======================================
+===================================  ===================================  ======================================
+Stage                                r18 (bec41da)                        r20 (0cf8ce1)
+===================================  ===================================  ======================================
+Synthesis, grid, placement           -0.07 ns, TNS -1.75 after the        the same (-0.07 ns, TNS -1.75); 12
+                                     placement repair                     crossing nets left with no buffer;
+                                                                          synthesis 2 min 50 s, grid 2 min 6 s,
+                                                                          global placement 3 min 11 s, repair
+                                                                          and legalization 15 min 39 s
+Tree, end of step                    -0.07 ns, hold +0.10                 -0.07 ns, hold +0.10 (13 clock-slew
+                                                                          buffers; 191 chained rebuffer cells
+                                                                          removed after setup round 1); 15 min
+                                                                          46 s; shift repair +0.20 ns setup,
+                                                                          +0.10 ns hold, 2 min 12 s
+Global route, before its repair      -1.91 ns, TNS -1362, hold -0.08      -1.79 ns, TNS -1243, hold -0.36
+Design repair at global route        285 buffers, 27 min                  304 buffers in 358 nets, 120 resized
+After the setup repair               -0.23 ns, TNS -2.49                  -0.43 ns, TNS -3.98 (368 buffers
+                                                                          inserted, 759 resized, 189 pin swaps;
+                                                                          RSZ-0062: not all setup violations
+                                                                          repaired)
+After the hold repair and antennas   hold -0.15 ns                        -0.42 ns, hold -0.47 (global-route
+                                                                          parasitics; the placement estimate of
+                                                                          the same database reads -0.40 ns and
+                                                                          hold +0.10); 264 diodes; stage 1 h 10
+                                                                          min 33 s
+Detailed route                       0 violations after 22 iterations     0 violations after 7 iterations
+                                                                          (30,255 after the first); 44 nets over
+                                                                          the antenna ratio, 73 diodes, one
+                                                                          round, 0 violations; 1 h 3 min 43 s
+ECO, shift mode, before              -                                    hold -0.02 slow, -0.05 typical, -0.08
+                                                                          fast; setup +0.79 ns
+ECO, shift mode, after               -                                    89 cells on 105 endpoints (RSZ-0064:
+                                                                          not all within the 0.1 ns margin);
+                                                                          hold +0.07, +0.13, +0.06 ns; router
+                                                                          0 violations after one antenna round;
+                                                                          40 min
+ECO, func mode, before               -                                    setup -0.32 ns slow (clk_core, TNS
+                                                                          -0.71); hold +0.19 slow, +0.07 typical,
+                                                                          -0.08 fast (clk_tx2)
+ECO, func mode, after                -                                    3 clock-slew buffers, 20 hold buffers,
+                                                                          23 nets routed again, router 0
+                                                                          violations with no antenna round;
+                                                                          setup -0.29 ns slow (TNS -0.59), hold
+                                                                          +0.19 slow, +0.14 typical, +0.06
+                                                                          fast; 22 min
+===================================  ===================================  ======================================
 
 The ECO repairs hold only (QBOX_ECO_KIND = hold), so the setup that global
 route leaves is what the routed chip keeps, less what extraction gives

@@ -18,43 +18,43 @@ global-route parasitics, the ECO against OpenRCX extraction of the routed
 database, capacitance scaled 1.12 at the slow corner and 0.88 at the fast
 one). Times from the stage logs and file times, at 12 threads.
 
-=================================  ===================================  ======================================
-Stage                              r20 (0cf8ce1)                        r21 (1a8f57e)
-=================================  ===================================  ======================================
-Synthesis, grid, placement         -0.07 ns, TNS -1.75; 12 crossing     the same (-0.07 ns, TNS -1.75); 12
-                                   nets left with no buffer             crossing nets left with no buffer;
-                                                                        legalization and repair 12 min 31 s
-Tree, end of step                  -0.07 ns, hold +0.10 (13 clock-slew  -0.07 ns, hold +0.10; 13 clock-slew
-                                   buffers)                             buffers on 12 nets; the SPI root net
-                                                                        clknet_0__080716_ (16 loads) split by
-                                                                        2 buffers of 8; 16 min 15 s; shift
-                                                                        repair +0.20 ns setup, +0.10 ns hold
-Global route, before its repair    -1.79 ns, TNS -1243, hold -0.36      -1.79 ns, TNS -1245, hold -0.36
-After the setup repair             -0.43 ns, TNS -3.98                  -0.48 ns, TNS -5.52 (305 design
-                                                                        buffers in 358 nets, 363 setup
-                                                                        buffers, 755 resized, 191 pin swaps;
-                                                                        RSZ-0062)
-After the hold repair and antennas -0.42 ns, hold -0.47; 264 diodes     -0.48 ns, hold -0.46 (global-route
-                                                                        parasitics); 2 hold buffers, 253
-                                                                        diodes; stage 56 min 24 s
-Detailed route                     0 violations after 7 iterations;    0 violations after 12 iterations
-                                   one antenna round                    (30,710 after the first); 41 nets
-                                                                        over the antenna ratio, 58 diodes,
-                                                                        one round to 0; 59 min 6 s
-ECO, shift mode                    hold -0.08 to +0.06 ns (fast); 89    hold -0.07 to +0.09 ns (fast), +0.13
-                                   cells; 40 min                        slow, +0.14 typical; 13 hold buffers
-                                                                        (95 cells added, the step's count);
-                                                                        one antenna round, 0 violations;
-                                                                        47 min
-ECO, func mode, before             setup -0.32 ns (TNS -0.71); hold     setup -0.18 ns (TNS -0.93); hold
-                                   -0.08 fast                           -0.08 fast (clk_tx2)
-ECO, func mode, after              setup -0.29 ns (TNS -0.59); hold     3 clock-slew buffers, 21 hold
-                                   +0.06 fast; 22 min                   buffers, 24 nets routed again, 0
-                                                                        violations with no antenna round;
-                                                                        setup -0.17 ns (TNS -0.83), hold
-                                                                        +0.04 fast; 26 min
-Sealed GDS                         4 h 22 min                           4 h 7 min 38 s (03:40)
-=================================  ===================================  ======================================
+===================================  ===================================  ======================================
+Stage                                r20 (0cf8ce1)                        r21 (1a8f57e)
+===================================  ===================================  ======================================
+Synthesis, grid, placement           -0.07 ns, TNS -1.75; 12 crossing     the same (-0.07 ns, TNS -1.75); 12
+                                     nets left with no buffer             crossing nets left with no buffer;
+                                                                          legalization and repair 12 min 31 s
+Tree, end of step                    -0.07 ns, hold +0.10 (13 clock-slew  -0.07 ns, hold +0.10; 13 clock-slew
+                                     buffers)                             buffers on 12 nets; the SPI root net
+                                                                          clknet_0__080716_ (16 loads) split by
+                                                                          2 buffers of 8; 16 min 15 s; shift
+                                                                          repair +0.20 ns setup, +0.10 ns hold
+Global route, before its repair      -1.79 ns, TNS -1243, hold -0.36      -1.79 ns, TNS -1245, hold -0.36
+After the setup repair               -0.43 ns, TNS -3.98                  -0.48 ns, TNS -5.52 (305 design
+                                                                          buffers in 358 nets, 363 setup
+                                                                          buffers, 755 resized, 191 pin swaps;
+                                                                          RSZ-0062)
+After the hold repair and antennas   -0.42 ns, hold -0.47; 264 diodes     -0.48 ns, hold -0.46 (global-route
+                                                                          parasitics); 2 hold buffers, 253
+                                                                          diodes; stage 56 min 24 s
+Detailed route                       0 violations after 7 iterations;     0 violations after 12 iterations
+                                     one antenna round                    (30,710 after the first); 41 nets
+                                                                          over the antenna ratio, 58 diodes,
+                                                                          one round to 0; 59 min 6 s
+ECO, shift mode                      hold -0.08 to +0.06 ns (fast); 89    hold -0.07 to +0.09 ns (fast), +0.13
+                                     cells; 40 min                        slow, +0.14 typical; 13 hold buffers
+                                                                          (95 cells added, the step's count);
+                                                                          one antenna round, 0 violations;
+                                                                          47 min
+ECO, func mode, before               setup -0.32 ns (TNS -0.71); hold     setup -0.18 ns (TNS -0.93); hold
+                                     -0.08 fast                           -0.08 fast (clk_tx2)
+ECO, func mode, after                setup -0.29 ns (TNS -0.59); hold     3 clock-slew buffers, 21 hold
+                                     +0.06 fast; 22 min                   buffers, 24 nets routed again, 0
+                                                                          violations with no antenna round;
+                                                                          setup -0.17 ns (TNS -0.83), hold
+                                                                          +0.04 fast; 26 min
+Sealed GDS                           4 h 22 min                           4 h 7 min 38 s (03:40)
+===================================  ===================================  ======================================
 
 The ECO of r21 repairs hold only (QBOX_ECO_KIND = hold), as on r20.
 
@@ -149,21 +149,21 @@ r20 read 134.0, 96.8 and 83.4 ps.
 From the sign-off's reports (build/signoff_full/timing/MODE/CORNER of the
 run), the worst path of each mode:
 
-======================  =========  ==========================================================
-Mode, check, corner     Slack      Path
-======================  =========  ==========================================================
-func, setup, slow       -0.1667 ns u_core/g_port[1].u_egress/start_q[1] to port_enable
-                                   (clk_core); launch clock 2.831 ns through the clock-slew
-                                   buffer post_cts_clkbuf_124523 and gate copy u_gate_copy13;
-                                   the data path passes 27 single-fanout rebuffer cells in
-                                   series (rebuffer29501 down to rebuffer29476, then
-                                   rebuffer27188), 0.11 to 0.16 ns each, about 3.3 ns
-func, hold, fast        +0.0395 ns u_core/g_ring[1].u_table/write_key_q[53] into the ring-1
-                                   way-1 key SRAM (clk_core)
-shift, setup, slow      +0.8167 ns rst_n to u_core/g_port[1].u_egress/returned_q[7] (the
-                                   8 ns reset bound)
-shift, hold, fast       +0.0395 ns the same SRAM input as the func mode's (clk_scan)
-======================  =========  ==========================================================
+======================  ===========  ==========================================================
+Mode, check, corner     Slack        Path
+======================  ===========  ==========================================================
+func, setup, slow       -0.1667 ns   u_core/g_port[1].u_egress/start_q[1] to port_enable
+                                     (clk_core); launch clock 2.831 ns through the clock-slew
+                                     buffer post_cts_clkbuf_124523 and gate copy u_gate_copy13;
+                                     the data path passes 27 single-fanout rebuffer cells in
+                                     series (rebuffer29501 down to rebuffer29476, then
+                                     rebuffer27188), 0.11 to 0.16 ns each, about 3.3 ns
+func, hold, fast        +0.0395 ns   u_core/g_ring[1].u_table/write_key_q[53] into the ring-1
+                                     way-1 key SRAM (clk_core)
+shift, setup, slow      +0.8167 ns   rst_n to u_core/g_port[1].u_egress/returned_q[7] (the
+                                     8 ns reset bound)
+shift, hold, fast       +0.0395 ns   the same SRAM input as the func mode's (clk_scan)
+======================  ===========  ==========================================================
 
 The func setup path is the one that r20's global-route analysis found
 first (runs/r20_run.rst, section 3), with the same chain: the setup repair

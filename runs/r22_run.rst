@@ -21,52 +21,52 @@ global-route parasitics, the ECO against OpenRCX extraction of the routed
 database, capacitance scaled 1.12 at the slow corner and 0.88 at the fast
 one). Times from the stage logs and file times, at 12 threads.
 
-=================================  ===================================  ======================================
-Stage                              r21 (1a8f57e)                        r22 (1371a06)
-=================================  ===================================  ======================================
-Synthesis, grid, placement         -0.07 ns, TNS -1.75                  the same; legalization and repair
-                                                                        11 min 16 s
-Tree, end of step                  -0.07 ns, hold +0.10; 16 min 15 s    the same (-0.07 ns, hold +0.10);
-                                                                        17 min 25 s
-Shift repair at the tree           +0.20 ns setup, +0.10 ns hold        scan legs (flow/scan_legs.tcl): one
-                                                                        delay cell out of g_rx_mux[1]
-                                                                        (+0.725 to +0.179 ns from the mean
-                                                                        arrival) and two out of g_rx_mux[3]
-                                                                        (+1.075 to -0.101 ns; the trial on
-                                                                        r20's tree database: +0.164 and
-                                                                        -0.101); then +0.20 ns setup, +0.10
-                                                                        ns hold
-Global route, before its repair    -1.79 ns, TNS -1245, hold -0.36      -2.45 ns, TNS -1401, hold -0.07
-After the setup repair             -0.48 ns, TNS -5.52                  -0.29 ns, TNS -3.62 (273 design
-                                                                        buffers in 334 nets, 363 setup
-                                                                        buffers, 816 resized, 190 pin swaps;
-                                                                        RSZ-0062)
-After the hold repair and antennas -0.48 ns, hold -0.46; 253 diodes     -0.29 ns, hold -0.16 (global-route
-                                                                        parasitics); 6 hold buffers, 284
-                                                                        diodes; stage 1 h 43 min
-Detailed route                     0 violations after 12 iterations;    0 violations after 15 iterations
-                                   58 diodes, one round; 59 min         (48 min 15 s); 39 nets over the
-                                                                        antenna ratio, 62 diodes, then 2
-                                                                        nets and 3 diodes, two rounds to 0;
-                                                                        1 h 19 min
-ECO, shift mode                    hold -0.07 to +0.09 ns (fast);       hold -0.14 ns (slow), -0.04 (typ),
-                                   13 hold buffers; 47 min              -0.07 (fast) to +0.21, +0.15 and
-                                                                        +0.09 ns; 13 hold buffers (95 cells
-                                                                        added, the step's count); one
-                                                                        antenna round, 0 violations; 41 min
-ECO, func mode, before             setup -0.18 ns (TNS -0.93); hold     setup -0.02 ns (TNS -0.03); hold
-                                   -0.08 fast                           -0.09 ns fast (clk_tx1)
-ECO, func mode, after              setup -0.17 ns (TNS -0.83), hold     2 clock-slew buffers; design repair
-                                   +0.04 fast; 26 min (hold kind)       19 buffers in 23 nets; setup repair
-                                                                        of 29 endpoints (its 0.05 ns
-                                                                        margin): 3 resized, 1 pin swap; 13
-                                                                        hold buffers; 77 nets routed again,
-                                                                        one antenna round (3 diodes), 0
-                                                                        violations; setup +0.07 ns (TNS 0),
-                                                                        hold +0.03 ns fast; 43 min
-Sealed GDS                         4 h 8 min (03:40)                    5 h 32 min (11:16), beside the
-                                                                        scratch runs of section 6
-=================================  ===================================  ======================================
+===================================  ===================================  ======================================
+Stage                                r21 (1a8f57e)                        r22 (1371a06)
+===================================  ===================================  ======================================
+Synthesis, grid, placement           -0.07 ns, TNS -1.75                  the same; legalization and repair
+                                                                          11 min 16 s
+Tree, end of step                    -0.07 ns, hold +0.10; 16 min 15 s    the same (-0.07 ns, hold +0.10);
+                                                                          17 min 25 s
+Shift repair at the tree             +0.20 ns setup, +0.10 ns hold        scan legs (flow/scan_legs.tcl): one
+                                                                          delay cell out of g_rx_mux[1]
+                                                                          (+0.725 to +0.179 ns from the mean
+                                                                          arrival) and two out of g_rx_mux[3]
+                                                                          (+1.075 to -0.101 ns; the trial on
+                                                                          r20's tree database: +0.164 and
+                                                                          -0.101); then +0.20 ns setup, +0.10
+                                                                          ns hold
+Global route, before its repair      -1.79 ns, TNS -1245, hold -0.36      -2.45 ns, TNS -1401, hold -0.07
+After the setup repair               -0.48 ns, TNS -5.52                  -0.29 ns, TNS -3.62 (273 design
+                                                                          buffers in 334 nets, 363 setup
+                                                                          buffers, 816 resized, 190 pin swaps;
+                                                                          RSZ-0062)
+After the hold repair and antennas   -0.48 ns, hold -0.46; 253 diodes     -0.29 ns, hold -0.16 (global-route
+                                                                          parasitics); 6 hold buffers, 284
+                                                                          diodes; stage 1 h 43 min
+Detailed route                       0 violations after 12 iterations;    0 violations after 15 iterations
+                                     58 diodes, one round; 59 min         (48 min 15 s); 39 nets over the
+                                                                          antenna ratio, 62 diodes, then 2
+                                                                          nets and 3 diodes, two rounds to 0;
+                                                                          1 h 19 min
+ECO, shift mode                      hold -0.07 to +0.09 ns (fast);       hold -0.14 ns (slow), -0.04 (typ),
+                                     13 hold buffers; 47 min              -0.07 (fast) to +0.21, +0.15 and
+                                                                          +0.09 ns; 13 hold buffers (95 cells
+                                                                          added, the step's count); one
+                                                                          antenna round, 0 violations; 41 min
+ECO, func mode, before               setup -0.18 ns (TNS -0.93); hold     setup -0.02 ns (TNS -0.03); hold
+                                     -0.08 fast                           -0.09 ns fast (clk_tx1)
+ECO, func mode, after                setup -0.17 ns (TNS -0.83), hold     2 clock-slew buffers; design repair
+                                     +0.04 fast; 26 min (hold kind)       19 buffers in 23 nets; setup repair
+                                                                          of 29 endpoints (its 0.05 ns
+                                                                          margin): 3 resized, 1 pin swap; 13
+                                                                          hold buffers; 77 nets routed again,
+                                                                          one antenna round (3 diodes), 0
+                                                                          violations; setup +0.07 ns (TNS 0),
+                                                                          hold +0.03 ns fast; 43 min
+Sealed GDS                           4 h 8 min (03:40)                    5 h 32 min (11:16), beside the
+                                                                          scratch runs of section 6
+===================================  ===================================  ======================================
 
 2. Sign-off
 -----------
@@ -157,17 +157,17 @@ From the sign-off's reports (build/signoff_full/timing/MODE/CORNER of the
 run), the worst path of each mode and check (the recovery group of the
 reset aside, +1.58 ns in the func mode at the slow corner):
 
-======================  =========  ==========================================================
-Mode, check, corner     Slack      Path
-======================  =========  ==========================================================
-func, setup, slow       +0.0676 ns u_core/g_port[1].u_egress/slot_queued[0] to free_map[4]
-                                   (clk_core)
-func, hold, fast        +0.0314 ns u_core/g_ring[1].u_table/write_key_q[62] into the ring-1
-                                   way-1 key SRAM (clk_core)
-shift, setup, slow      +0.7696 ns rst_n to u_core/g_port[1].u_egress/returned_q[7] (the
-                                   8 ns reset bound)
-shift, hold, fast       +0.0314 ns the same SRAM input as the func mode's (clk_scan)
-======================  =========  ==========================================================
+======================  ===========  ==========================================================
+Mode, check, corner     Slack        Path
+======================  ===========  ==========================================================
+func, setup, slow       +0.0676 ns   u_core/g_port[1].u_egress/slot_queued[0] to free_map[4]
+                                     (clk_core)
+func, hold, fast        +0.0314 ns   u_core/g_ring[1].u_table/write_key_q[62] into the ring-1
+                                     way-1 key SRAM (clk_core)
+shift, setup, slow      +0.7696 ns   rst_n to u_core/g_port[1].u_egress/returned_q[7] (the
+                                     8 ns reset bound)
+shift, hold, fast       +0.0314 ns   the same SRAM input as the func mode's (clk_scan)
+======================  ===========  ==========================================================
 
 r21's worst func path (start_q[1] to port_enable of g_port[1]'s egress,
 -0.1667 ns through 27 chained rebuffer cells) is not among the worst here.
