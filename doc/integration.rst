@@ -330,7 +330,7 @@ keep-out ring takes (the specification's keep-out covers cells and Metal1
 to Metal4). With the abstract GDS, which draws nothing inside the outline,
 the kit's density deck (800 x 800 um windows stepped by 400 um, 25% minimum
 on Activ, Metal2 and Metal3) finds windows below the minimum only where a
-window holds a PHY. Three layouts were tried:
+window holds a PHY. Four fills were tried:
 
 1. PHYs centred in height (r14b): 9 items on Activ, Metal2 and Metal3,
    20.99% to 23.60%.
@@ -343,37 +343,39 @@ window holds a PHY. Three layouts were tried:
    its Metal filler table (no violation): the same 2 items at 24.45% and
    24.55%; in the clean runs r22 and r23 (whole sign-off) at 24.803% and
    24.578%, and 24.805% and 24.575%.
+4. The same layout with Metal3's gap fill cut on a 5.43 um pitch by
+   0.43 um lines and kept 0.43 um from other Metal3 and from other pieces
+   (MFil.c and M3Fil.b ask 0.42 um). A gap between two Metal3 wires then
+   takes a piece once it is 1.86 um wide, where attempt 3 needed 1.92 um,
+   and the routed core in the band is crossed by many such gaps. Run with
+   scripts/finish_gds.py on r23's routed GDS (6_final.gds of the clean run
+   r23, 392 s on three threads): Metal3 gap fill 1,658,814 um2 against
+   1,522,152 um2, the kit's density deck (``--density``) 0 markers, and the
+   sign-off's drc alone on that GDS (``signoff run ... --only drc -D
+   results=...``) with nothing failing: its one failed item was the
+   pending density row, which it asked to remove. The two windows read
+   26.113% and 26.272% of Metal3 (a KLayout measurement with the layers
+   that the deck reads: drawing, pin and filler), the chip 51.11% against
+   the 60% maximum. Not yet in a clean run.
 
-The windows that fail hold 35 to 38% PHY outline and about 6% more of
-empty keep-out ring on Metal3; the SRAMs in them (13 to 14%) carry about
-41% Metal3 and the routed core the rest 42 to 45% (attempt 3 on r20's
-GDS). The table gives, for attempt 3 in run r23, the area that is short and
-the density that the part of the PHY outline inside each window must add
-(the PHY area inside each window as measured on r20, whose floorplan r22
-and r23 keep).
+With attempt 4 the chip meets the density rules with the abstract GDS, so
+the PHY's own GDS needs no fill for the chip's windows. The figures of
+attempt 3 show the margin: in r23 the windows were 1,245 and 2,719 um2
+short, 0.52% and 1.22% of the PHY area inside them (239,792 and 222,664
+um2, as measured on r20, whose floorplan r22 and r23 keep); with attempt 4
+the same windows hold 7,123 and 8,139 um2 of Metal3 more than 25%.
 
-=========================  ======  ==========  ==========  ==========  ========
-Window (um)                Layer   Attempt 3   Short       PHY inside  Needed
-                                   r23 (%)     (um2)       (um2)       in PHY
-=========================  ======  ==========  ==========  ==========  ========
-(400,800)-(1200,1600)      Metal3  24.805      1,245       239,792     0.52%
-(2000,800)-(2800,1600)     Metal3  24.575      2,719       222,664     1.22%
-=========================  ======  ==========  ==========  ==========  ========
-
-On r20's GDS the same fill read 24.45% and 24.55% (3,493 and 2,894 um2
-short, 1.5% and 1.3% of the PHY area). The analog team's GDS must therefore
-carry at least 2% Metal3 spread over
-the macro, since the windows step by 400 um and each takes a different part
-of it; for the centred layout of attempt 1 the figures were 9% Activ, 10%
-Metal2 and 11% Metal3. A macro filled to the kit's usual 25% minimum on
-every layer meets either with margin. The fill inside the macro must keep
-each layer's global density within the kit's range (35 to 60% on Metal1 to
-Metal5, 35 to 55% Activ, at least 15% GatPoly, 25 to 70% on TopMetal1 and
-TopMetal2). On r20's routed GDS with the fill of attempt 3 the chip read
-39.62% Activ and 44.71 to 57.62% on Metal1 to Metal5, and r22's sign-off
-read 39.62% Activ and 44.69 to 57.62% on Metal1 to Metal5, so Metal5 leaves
-the least room below its maximum. The keep-out ring itself is part of the chip
-and stays empty on Metal1 to Metal4.
+The windows that fail without attempt 4 hold 35 to 38% PHY outline and
+about 6% more of empty keep-out ring on Metal3; the SRAMs in them (13 to
+14%) carry about 41% Metal3. The analog team's GDS, with its own fill,
+must keep each layer's global density within the kit's range (35 to 60%
+on Metal1 to Metal5, 35 to 55% Activ, at least 15% GatPoly, 25 to 70% on
+TopMetal1 and TopMetal2) and each window's at or above 25%, which a macro
+filled to the kit's usual 25% minimum on every layer meets. On r23's
+routed GDS with the fill of attempt 4 the kit's density deck read 39.63%
+Activ, 20.36% GatPoly and 44.70 to 57.61% on Metal1 to Metal5, so Metal5
+leaves the least room below its maximum. The keep-out ring itself is part
+of the chip and stays empty on Metal1 to Metal4.
 
 8.2 What is run again
 ---------------------

@@ -75,13 +75,18 @@ GapRule = collections.namedtuple("GapRule", "pitch cut width space margin")
 GAP = GapRule(5.4, 0.5, 1.0, 0.5, 0.5)
 GAP_SPACE = GAP.space
 GAP_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
-# Metal3 alone is cut on a 5.44 um pitch by 0.44 um lines, so pieces reach
-# the 5 um maximum, and keeps 0.46 um from other Metal3 (M3Fil.b and
-# MFil.c ask 0.42). On r20 the two windows that hold a PHY read 23.73% and
-# 23.94% of Metal3 against M3Fil.h's 25%, and 24.45% and 24.55% with this
-# rule on the same routed GDS; the rule on every metal took Metal5 to
-# 58.83% against the 60% of M5.k, so the other layers keep GAP.
-GAP_BY_LAYER = {"Metal3": GapRule(5.44, 0.44, 1.0, 0.44, 0.46)}
+# Metal3 alone is cut on a 5.43 um pitch by 0.43 um lines, so pieces reach
+# the 5 um maximum (MFil.a2 reads a piece's box), and keeps 0.43 um from
+# other Metal3 and from other pieces (MFil.c and M3Fil.b ask 0.42). On r20
+# the two windows that hold a PHY read 23.73% and 23.94% of Metal3 against
+# M3Fil.h's 25%, and 24.45% and 24.55% with a 5.44 um pitch, 0.44 um cuts
+# and 0.46 um from other Metal3; on r23's routed GDS that rule gave 24.805%
+# and 24.575%, and this one 26.113% and 26.272%, with the kit's density
+# deck and the sign-off's drc finding nothing (doc/integration.rst, section
+# 8.1): a gap between two wires takes a piece once it is 1.86 um wide, not
+# 1.92. The 5.44 um rule on every metal took Metal5 to 58.83% against the
+# 60% of M5.k, so the other layers keep GAP.
+GAP_BY_LAYER = {"Metal3": GapRule(5.43, 0.43, 1.0, 0.43, 0.43)}
 
 # One Activ square under a GatPoly bar that reaches 0.3 um beyond it on
 # both sides (GFil.j asks 0.18) and leaves 0.3 um of Activ above and below.
