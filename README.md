@@ -41,8 +41,10 @@ The design is **not signed off**. No run has given SIGNOFF PASS. r23's whole sig
 passed; failed: electrical; open on their rows: gatesim, routing, power, ir, drc and parasitics; the tool's lines are in runs/r23_signoff_excerpt.txt). electrical failed only on its pending row (the register
 output over 300 fF of r22), under which nothing fails any more, and that row is removed; a run of the electrical
 check alone on r23's build with the row removed ended with electrical open on its 'tool:' rows only. Every other check
-that did not pass was open on its pending row: the 'tool:' rows and the density miss, which the fourth fill
-removes on r23's routed GDS (drc alone; see Open). Setup and hold are met in both
+that did not pass was open on its pending row: the 'tool:' rows and the density miss. The fourth fill (6190f9b)
+removes the density miss: a whole sign-off of r23's routed database with it (trial r23-fill4, not a clean run: the
+GDS stage by hand, the sign-off from a clean clone of 6190f9b with `-D results`) ended with **SIGNOFF OPEN**, 24
+passed, open only on the 'tool:' rows, drc 3 of 3 and lvs 25 of 25 (runs/r23_fill4_run.rst). Setup and hold are met in both
 modes at every corner (setup +0.1319 ns, hold +0.0562 ns), no pin is over its capacitance limit,
 and lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply
 pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
@@ -99,9 +101,10 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 - Density in a clean run: r23's sign-off left 2 density items, M3Fil.h at 24.805% and 24.575% against 25% in the
   windows (400,800)-(1200,1600) and (2000,800)-(2800,1600) um, each holding part of a PHY whose abstract GDS has no
   fill. The fourth fill (Metal3 gap fill kept 0.43 um from other Metal3, doc/integration.rst, section 8.1) was run on
-  r23's routed GDS only: the kit's density deck found no marker, the two windows read 26.113% and 26.272%, and the
+  r23's routed GDS only: the kit's density deck found no marker, the two windows read 26.113% and 26.272%, the
   sign-off's drc alone on that GDS failed on nothing but the density row, which it asked to remove
-  (runs/r23_fill4_drc_excerpt.txt); the row is removed. No clean run has this fill yet.
+  (runs/r23_fill4_drc_excerpt.txt), and the whole sign-off of trial r23-fill4 passed drc (runs/r23_fill4_run.rst);
+  the row is removed. No clean run has this fill yet.
 - 'tool:' rows, tried again on r23 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
   final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r23); routing's
