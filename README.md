@@ -148,8 +148,9 @@ early run 3.6, scan shift 2.8) beside the sign-off of r20; and on a clean clone 
 while r21 ran) in 29.5 minutes (function group 7.8, placement 15.4, early run 3.2, scan shift 2.5) beside the sign-off
 of r21; and on a clean clone of 3e3b777 (rebuffer chain links) in 31 minutes (function group 7.1, placement
 17.5, early run 3.5, scan shift 2.3) beside run r22; and on a clean clone of cc92ac7 (the ECO's driver sizing) in
-30.5 minutes (function group 6.1, placement 17.5, early run 3.6, scan shift 2.4) beside run r23; later commits
-change only documents, run records and signoff/pending.
+30.5 minutes (function group 6.1, placement 17.5, early run 3.6, scan shift 2.4) beside run r23; and on a clean
+clone of 8fa6c0d (the fourth fill) in 34 minutes (function group 8.9, placement 18.7, early run 3.5, scan shift 2.3)
+beside run r24.
 
 Other targets:
 
