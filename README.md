@@ -15,7 +15,8 @@ The table gives each target of the Lockyer-QBOX implementation specification (se
 run r23, the newest clean run: `make signoff FLOW_CORES=12` on a clean clone of cc92ac7 (whose flow is that of
 cc92ac7) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
 (runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r23_run.rst). r22 (1371a06)
-is the clean run before it (runs/r22_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
+is the clean run before it (runs/r22_run.rst). r24 (52f34ed, the same flow) repeated every stage result of r23 up to
+the final netlist, DEF and SPEF, and ended with SIGNOFF OPEN (runs/r24_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
 r14c database (doc/release.rst), which neither replaces, since neither is signed off. The chip is one flat level, so
 its flat timing is the sign-off's own timing of that level.
 
@@ -37,7 +38,11 @@ its flat timing is the sign-off's own timing of that level.
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. r23's whole sign-off ended with SIGNOFF FAIL (22
+The design is **not signed off**. No run has given SIGNOFF PASS. r24, `make signoff FLOW_CORES=12` on a clean clone
+of 52f34ed with no hand step, ended with **SIGNOFF OPEN** (22 passed; open: gatesim, routing, power, ir, drc,
+parasitics and electrical, each only on its pending row: the 'tool:' rows and the density row that 52f34ed still
+carried), the first clean run with nothing failing off its pending list; its stage results are r23's, so the figures
+below are r23's and r24's alike (runs/r24_run.rst, runs/r24_signoff_excerpt.txt). r23's whole sign-off ended with SIGNOFF FAIL (22
 passed; failed: electrical; open on their rows: gatesim, routing, power, ir, drc and parasitics; the tool's lines are in runs/r23_signoff_excerpt.txt). electrical failed only on its pending row (the register
 output over 300 fF of r22), under which nothing fails any more, and that row is removed; a run of the electrical
 check alone on r23's build with the row removed ended with electrical open on its 'tool:' rows only. Every other check
