@@ -110,7 +110,7 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
   sign-off's drc alone on that GDS failed on nothing but the density row, which it asked to remove
   (runs/r23_fill4_drc_excerpt.txt), and the whole sign-off of trial r23-fill4 passed drc (runs/r23_fill4_run.rst);
   the row is removed. No clean run has this fill yet.
-- 'tool:' rows, tried again on r23 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
+- 'tool:' rows, tried again on r24 and r23 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
   final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r23); routing's
   top_layer counts the signal ports on the bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on
