@@ -104,6 +104,16 @@ module qbox_core
   logic        tag_hsr    [4];
   logic [11:0] tag_lsdu   [4];
 
+  // Table requests of each port, before the reset mask
+  logic        port_lk_req    [4];
+  logic [63:0] port_lk_key    [4];
+  logic [7:0]  port_lk_set    [4];
+  logic        port_ec_req    [4];
+  logic        port_ec_cancel [4];
+  logic [63:0] port_ec_key    [4];
+  logic [7:0]  port_ec_set    [4];
+  logic        port_ec_way    [4];
+
   // Table requests, flattened by ring
   logic [1:0]   lk_req     [2];
   logic [127:0] lk_key     [2];
@@ -150,6 +160,11 @@ module qbox_core
 
   // Admission flags, indexed by the egress port
   logic [1:0]  adm_ok [4];
+
+  // Crossing starts, keys and admissions of ports out of reset
+  logic        x_start_live [4];
+  logic [63:0] x_key_live   [4];
+  logic [1:0]  adm_ok_live  [4];
 
   // Transmit words
   logic        tw_valid [4];
@@ -206,9 +221,9 @@ module qbox_core
       .tag_valid      (tag_valid[p]),
       .tag_hsr        (tag_hsr[p]),
       .tag_lsdu       (tag_lsdu[p]),
-      .lk_req         (lk_req[RING][SIDE]),
-      .lk_key         (lk_key[RING][64*SIDE +: 64]),
-      .lk_set         (lk_set[RING][8*SIDE +: 8]),
+      .lk_req         (port_lk_req[p]),
+      .lk_key         (port_lk_key[p]),
+      .lk_set         (port_lk_set[p]),
       .lk_done        (lk_done[RING][SIDE]),
       .lk_pass        (lk_pass[RING][SIDE]),
       .lk_cross       (lk_cross[RING][SIDE]),
@@ -216,11 +231,11 @@ module qbox_core
       .lk_alloc       (lk_alloc[RING][SIDE]),
       .lk_way         (lk_way[RING][SIDE]),
       .lk_noway       (lk_noway[RING][SIDE]),
-      .ec_req         (ec_req[RING][SIDE]),
-      .ec_cancel      (ec_cancel[RING][SIDE]),
-      .ec_key         (ec_key[RING][64*SIDE +: 64]),
-      .ec_set         (ec_set[RING][8*SIDE +: 8]),
-      .ec_way         (ec_way[RING][SIDE]),
+      .ec_req         (port_ec_req[p]),
+      .ec_cancel      (port_ec_cancel[p]),
+      .ec_key         (port_ec_key[p]),
+      .ec_set         (port_ec_set[p]),
+      .ec_way         (port_ec_way[p]),
       .ec_ack         (ec_ack[RING][SIDE]),
       .own_valid      (own_valid[p]),
       .own_data       (own_data[p]),
@@ -302,21 +317,40 @@ module qbox_core
       .gmii_er    (tx_er[p])
     );
 
+    // A port's reset clears its registers asynchronously, a cycle after
+    // port_run falls, so everything that the tables and the counters take
+    // from them is masked by port_in_reset, which rises on that edge.
+    logic live;
+
+    assign live = ~port_in_reset[p];
+
+    assign lk_req[RING][SIDE]            = port_lk_req[p] & live;
+    assign lk_key[RING][64*SIDE +: 64]   = port_lk_key[p] & {64{live}};
+    assign lk_set[RING][8*SIDE +: 8]     = port_lk_set[p] & {8{live}};
+    assign ec_req[RING][SIDE]            = port_ec_req[p] & live;
+    assign ec_cancel[RING][SIDE]         = port_ec_cancel[p] & live;
+    assign ec_key[RING][64*SIDE +: 64]   = port_ec_key[p] & {64{live}};
+    assign ec_set[RING][8*SIDE +: 8]     = port_ec_set[p] & {8{live}};
+    assign ec_way[RING][SIDE]            = port_ec_way[p] & live;
+    assign x_start_live[p]               = x_valid[p] & x_sof[p] & live;
+    assign x_key_live[p]                 = x_key[p] & {64{live}};
+    assign adm_ok_live[p]                = adm_ok[p] & {2{live}};
+
     // Frames offered to an egress in reset are refused and counted here
     logic own_refused;
     logic cross_refused;
 
-    assign own_refused   = port_in_reset[p] & own_valid[PARTNER] & own_sof[PARTNER];
-    assign cross_refused = port_in_reset[p] & ((x_valid[2*FAR] & x_sof[2*FAR]) | (x_valid[2*FAR+1] & x_sof[2*FAR+1]));
+    assign own_refused   = port_in_reset[p] & own_valid[PARTNER] & own_sof[PARTNER] & ~port_in_reset[PARTNER];
+    assign cross_refused = port_in_reset[p] & (x_start_live[2*FAR] | x_start_live[2*FAR+1]);
 
-    assign events[EVENTS*p + EV_RX_FRAME]    = ingress_events[p][0];
-    assign events[EVENTS*p + EV_RX_ERROR]    = ingress_events[p][1];
-    assign events[EVENTS*p + EV_TX_FRAME]    = egress_events[p][0];
-    assign events[EVENTS*p + EV_DUP_REMOVED] = ingress_events[p][2];
-    assign events[EVENTS*p + EV_CROSSED]     = ingress_events[p][3];
-    assign events[EVENTS*p + EV_CROSS_DROP]  = egress_events[p][1] | cross_refused;
-    assign events[EVENTS*p + EV_OWN_DROP]    = egress_events[p][2] | own_refused;
-    assign events[EVENTS*p + EV_NO_WAY]      = ingress_events[p][4];
+    assign events[EVENTS*p + EV_RX_FRAME]    = ingress_events[p][0] & live;
+    assign events[EVENTS*p + EV_RX_ERROR]    = ingress_events[p][1] & live;
+    assign events[EVENTS*p + EV_TX_FRAME]    = egress_events[p][0] & live;
+    assign events[EVENTS*p + EV_DUP_REMOVED] = ingress_events[p][2] & live;
+    assign events[EVENTS*p + EV_CROSSED]     = ingress_events[p][3] & live;
+    assign events[EVENTS*p + EV_CROSS_DROP]  = (egress_events[p][1] & live) | cross_refused;
+    assign events[EVENTS*p + EV_OWN_DROP]    = (egress_events[p][2] & live) | own_refused;
+    assign events[EVENTS*p + EV_NO_WAY]      = ingress_events[p][4] & live;
   end
 
   // --------------------------------------------------------------------------
@@ -327,9 +361,9 @@ module qbox_core
     localparam int FAR = 1 - r;
 
     // A crossing is inserted when either egress of this ring admits it
-    assign ins_start[r] = {x_valid[2*FAR+1] & x_sof[2*FAR+1], x_valid[2*FAR] & x_sof[2*FAR]};
-    assign ins_key[r]   = {x_key[2*FAR+1], x_key[2*FAR]};
-    assign ins_admit[r] = adm_ok[2*r] | adm_ok[2*r+1];
+    assign ins_start[r] = {x_start_live[2*FAR+1], x_start_live[2*FAR]};
+    assign ins_key[r]   = {x_key_live[2*FAR+1], x_key_live[2*FAR]};
+    assign ins_admit[r] = adm_ok_live[2*r] | adm_ok_live[2*r+1];
 
     qbox_table u_table (
       .clk        (clk_core),

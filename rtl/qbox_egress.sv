@@ -1268,7 +1268,8 @@ module qbox_egress
             slot_verdict[i]  <= 1'b1;
             slot_inserted[i] <= verdict_value[i];
           end
-          slot_stale[i] <= (age_q - slot_stamp[i]) >= STALE_AGE;
+          // Held once set, since the 3-bit age difference wraps after 8 ticks
+          slot_stale[i] <= slot_stale[i] | ((age_q - slot_stamp[i]) >= STALE_AGE);
           if (slot_bound[i] & ~bound_waiting[i]) begin
             slot_bound[i] <= 1'b0;
           end

@@ -300,7 +300,8 @@ module qbox_rx (
       tag_hsr    <= 1'b0;
       tag_lsdu   <= 12'd0;
     end else begin
-      tag_valid <= rd_valid && (word_index == 3'd4);
+      // A frame reaches byte 19 only with the whole fifth word
+      tag_valid <= rd_valid && (word_index == 3'd4) && (!rd_eof || (rd_bytes == 2'd3));
       if (flush_end || (rd_valid && rd_eof)) begin
         word_index <= 3'd0;
       end else if (rd_valid && (word_index != 3'd5)) begin

@@ -30,16 +30,16 @@ module qbox_tb;
   // counts core cycles from the cycle in which the sequence-number word
   // leaves the receive FIFO (cycle 0) to the cycle in which the first word is
   // written into the far transmit unit. At the pins around it:
-  //   front: byte 19 is captured, packed and written into the FIFO three
-  //          receive cycles after the edge that presents it; the core edge
-  //          after that write and two more (pointer synchronizer and its
-  //          late register) start the leaving cycle
+  //   front: byte 19 is written into the FIFO three receive cycles after
+  //          the receive edge at which the PHY launches it; the core edge
+  //          after that write and three more (pointer synchronizer, its
+  //          register and the read of the word) close the leaving cycle
   //   back:  the transmit edge after the write and three more (synchronizer,
   //          late register, launch register) raise gmii_en
   // The bench knows every edge of the clocks it makes, so both ends are
   // placed on exact core edges rather than averaged.
   localparam int RX_FRONT_RX_CYCLES   = 3;
-  localparam int RX_FRONT_CORE_CYCLES = 2;
+  localparam int RX_FRONT_CORE_CYCLES = 3;
   localparam int TX_BACK_TX_CYCLES    = 3;
 
   // Register map
@@ -1139,6 +1139,34 @@ module qbox_tb;
     gmii_frame frame;
     int        set;
 
+    // Tagged runts: EtherType 0x892F, but the frame ends before byte 19,
+    // with the FCS of its first bytes or with none
+    for (int p = 0; p < 4; p++) begin
+      t = $realtime + 200.0;
+      for (int length = 17; length <= 19; length++) begin
+        for (int with_fcs = 0; with_fcs < 2; with_fcs++) begin
+          gmii_frame whole;
+          if (length == 17 && with_fcs == 1) begin
+            continue;
+          end
+          whole = make_frame(p / 2 + 1, 64);
+          frame = new();
+          frame.serial = whole.serial;
+          for (int i = 0; i < length - 4 * with_fcs; i++) begin
+            frame.data.push_back(whole.data[i]);
+          end
+          if (with_fcs == 1) begin
+            append_fcs(frame);
+          end
+          play(p, frame, t);
+          t = t + 500.0;
+        end
+      end
+    end
+    wait_quiet();
+    check_outputs("cases: tagged runts");
+    check_counters(4'hF, 8'b0011_0000, "cases: tagged runts");
+
     // Refused insert: the set of table 2 is full of inserted entries
     t = $realtime + 200.0;
     set = random_range(0, 255);
@@ -1220,6 +1248,25 @@ module qbox_tb;
     tx_ppm[1] = -41;
     check_outputs("cases: stale crossing");
     check_counters(4'b0100, 8'b0010_0000, "cases: stale crossing");
+
+    // Stale crossing held 8 to 9 ticks, where the age difference of three
+    // bits has wrapped, with ring 2 closed so that a late copy would return
+    rx_ppm[3] = 100000;
+    tx_ppm[1] = -100000;
+    ring_return = 1'b1;
+    t = $realtime + 200.0;
+    for (int i = 0; i < 17; i++) begin
+      play(3, make_plain(2, 512), t);
+    end
+    frame = make_frame(1, 64);
+    plan_stale[plan_index(frame.serial, 0)] = 4'b0100;
+    send_pair(0, frame, t + 9000.0, 150.0);
+    wait_quiet();
+    ring_return = 1'b0;
+    rx_ppm[3] = -19;
+    tx_ppm[1] = -41;
+    check_outputs("cases: crossing held 8 ticks");
+    check_counters(4'b0101, 8'b0011_0000, "cases: crossing held 8 ticks");
     spi_write(REG_AGE_TICK, 32'd160);
     note_age_tick(spi_commit_time, 160);
   endtask
@@ -1699,7 +1746,7 @@ module qbox_tb;
             realtime written;
             real     cycles;
             written = core_edge_before(tx_log[q][j].t_en - TX_BACK_TX_CYCLES * tx_period(q / 2));
-            cycles = (written - leaving) / core_period_ns - 1.0;
+            cycles = (written - leaving) / core_period_ns;
             measured = measured + 1;
             if (cycles > worst) begin
               worst = cycles;
@@ -1772,7 +1819,7 @@ module qbox_tb;
       "lsdu":      watchdog_ns = 400.0e3;
       "spi":       watchdog_ns = 800.0e3;
       "admission": watchdog_ns = 600.0e3;
-      "cases":     watchdog_ns = 600.0e3;
+      "cases":     watchdog_ns = 800.0e3;
       "resets":    watchdog_ns = 1100.0e3;
       "latency":   watchdog_ns = 400.0e3;
       "workload":  watchdog_ns = 600.0e3;
