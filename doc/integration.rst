@@ -223,9 +223,10 @@ Step  Action
 2     Hold rst_n low for at least 1 us. No port receives or sends,
       spi_miso is low and sts[4:0] are 0.
 3     Release rst_n. The first SPI transfer may start at once.
-4     Frames whose preamble starts 300 ns or more after the release are
-      received whole. For the first 256 core cycles (2.2 us) the tables
-      are cleared, and frames are passed but not crossed (no_way).
+4     Frames that start soon after the release are received or skipped
+      as given in the interface specification, section 5.1. For the
+      first 256 core cycles (2.2 us) the tables are cleared, and frames
+      are passed but not crossed (no_way).
 ====  ===================================================================
 
 The core clock comes from u_phy1, so the core reset is released only once

@@ -95,11 +95,14 @@ sts[4:0]                       func     Registered on clk_core, asynchronous to 
 -------------------
 
 Each port receives and sends frames through its PHY lane. A received frame is
-7 bytes of 0x55 and 0xD5 followed by the frame bytes while rx_dv is high. A
-frame that starts while its port is in reset, or within 300 ns after the
-reset ends, is skipped whole. The transmit unit sends 7 bytes of 0x55, 0xD5
-and the frame bytes with tx_en high, and keeps a gap of at least 12 bytes
-between frames. A frame ended with tw_err, or one that runs out of data in
+normally 7 bytes of 0x55 and 0xD5 followed by the frame bytes while rx_dv is
+high. A frame starts after the first 0xD5 while rx_dv is high, whatever the
+number of 0x55 bytes before it, and a burst without 0xD5 is ignored. A frame
+received with a bad FCS or with gmii_er is passed and crossed with tx_er on its
+last byte. Frames that start close to a reset of their port are received as
+given in section 5.1. The transmit unit sends 7 bytes of 0x55, 0xD5 and the
+frame bytes with tx_en high, and keeps a gap of at least 12 bytes between
+frames. A frame ended with tw_err, or one that runs out of data in
 mid-frame, is sent with tx_er on its last byte. In shift mode the transmit
 data, tx_en and tx_er to the PHYs are 0, and the PHY outputs are held. A scan
 shift leaves arbitrary state in the transmit units, so after test_mode
@@ -165,9 +168,9 @@ k    Name           Counts
 3    dup_removed    Received frames removed along the ring (repeat or own crossing returning)
 4    crossed        Received frames launched into the other ring, first and standby copies
 5    cross_dropped  Crossings this port's egress refused (admission, insert refused, stale,
-                    or in reset)
+                    in reset, or source port reset)
 6    own_dropped    Own-ring frames this port's egress refused or cut (no block, own queue
-                    full, or in reset)
+                    full, in reset, or source port reset)
 7    no_way         Received tagged frames passed but not crossed because no table way was free
 ===  =============  ===========================================================================
 
@@ -226,9 +229,11 @@ spi_csn high            SPI shift logic only                         one period 
 
 A lane sync loss of 1 us or more is guaranteed to reset its port, and a
 shorter one may or may not. The registers, counters and tables take rst_n
-only. "Frames from 300 ns" means that a frame whose preamble starts 300 ns or
-more after the reset ends at the pins is received whole, and one that starts
-earlier is skipped whole.
+only.
+
+A frame that starts while its port is in reset is skipped whole. One whose
+preamble starts 300 ns or more after the reset ends is received whole, and one
+that starts earlier is received whole or skipped whole, never in part.
 
 5.2 Chip reset
 --------------
@@ -249,21 +254,26 @@ A port held in reset by its soft-reset bit, by port_en at 0, or by a lost lane
 behaves as follows.
 
 * Its receive side ignores the lane and counts nothing.
-* A frame that it was receiving when the reset came is cut. Its own-ring copy
-  and its crossings end at once with tw_err at the egresses that are not in
-  reset, which send them with tx_er on the last byte.
+* A frame that it was receiving when the reset came is cut. A copy that has
+  started to leave its egress ends at once with tw_err and is sent with tx_er
+  on its last byte. A copy that has not started to leave is dropped and
+  counted there as own_dropped or cross_dropped. Which of the two happens to a
+  copy that is just starting to leave is free.
 * A table entry that the cut frame allocated keeps its PENDING state, because
   its end or cancel is lost, and it expires after 5 to 6 ticks. Until then the
   partner copy of that frame crosses as a standby, which the far egresses send
   because the cut first copy did not end good.
-* Its egress is emptied and refuses every own-ring frame and crossing. The
-  refusals are counted at port p as own_dropped and cross_dropped.
+* Its egress is emptied without counting the frames in it, and refuses every
+  own-ring frame and crossing. The refusals are counted at port p as
+  own_dropped and cross_dropped.
 * Its transmit side keeps tx_en low and restarts at a frame boundary.
 * STATUS.port_in_reset[p] is 1.
 
-The other ports, both tables and the registers are not affected. When the reset
-ends, the port takes the first frame that starts 300 ns or more after the
-release, and its egress starts empty.
+The other ports, both tables and the registers are not affected. A port's
+requests to the duplicate tables and the counter events of its own units stop
+on the core clock edge at which the port enters reset (port_in_reset). When
+the reset ends, the port receives frames as given in section 5.1, and its
+egress starts empty.
 
 5.4 SPI chip select
 -------------------
@@ -359,5 +369,5 @@ AGE_TICK write below 4                     Stored as 4.
 An ingress issues the end or cancel of an allocating frame once its last word
 is in and the far verdict has come, in either order. Its end or cancel request
 is held until the table accepts it. A soft reset of a port cuts its frame in
-flight as in section 5.3, and a lane that regains sync restarts the port at the
-next frame that starts 300 ns or more later.
+flight as in section 5.3, and after a lane regains sync the port receives
+frames as given in section 5.1.

@@ -60,7 +60,9 @@ and never reach the table.
 
 The key is the 48-bit source address followed by the 16-bit sequence number.
 Its set is the exclusive OR of its eight bytes. A frame ends good when its FCS
-residue is correct and gmii_er was not asserted during it. A tagged frame
+residue is correct, gmii_er was not asserted during it and, if it is tagged,
+its length is LSDU + 18 bytes. gmii_er on the preamble bytes before the SFD is
+ignored, and on the SFD or a frame byte it makes the frame bad. A tagged frame
 whose length is not LSDU + 18 bytes is counted as a receive error.
 
 2.2 Lookup
@@ -92,8 +94,9 @@ Miss, victim found              Passed       First copy        Way PENDING, seen
 Miss, no victim                 Passed       Not crossed       None, counted as no_way
 Hit, seen_a already set         Removed      Not crossed       None (repeat in the same direction)
 Hit INSERTED                    Removed      Not crossed       seen_a set (own crossing returning)
-Hit CANCELLED, partner seen     Passed       First copy        Way PENDING, seen_a, age = now, now owned by
-                                                               this frame (lk_alloc)
+Hit CANCELLED, partner seen     Passed       First copy        Way PENDING, seen_a set, the partner's seen
+                                                               bit kept, age = now, now owned by this frame
+                                                               (lk_alloc)
 Hit PENDING, partner seen       Passed       Standby copy      seen_a set
 Hit DONE, partner seen          Passed       Not crossed       seen_a set (second copy)
 ==============================  ===========  ================  ==============================================
@@ -113,14 +116,14 @@ without an entry could come back and circulate.
 
 A copy that allocated a way (lk_alloc) issues exactly one end or cancel for
 it after its last word, once the far verdict (x_done, x_ok) is known. It
-issues end when the frame ended good and x_ok is 1, and cancel otherwise. An
-end turns the way from PENDING to DONE, and a cancel from PENDING to
-CANCELLED, in both cases only when the way at the given set and way still
-holds the key and is PENDING. Both keep the seen bits and the age. A cancel
-therefore withdraws only the entry that the failing frame allocated, never one
-that it only hit, and a bad frame that comes back after a lap still finds its
-seen bit and is removed. A partner copy that arrives after the cancel finds
-CANCELLED and crosses as the first copy.
+issues end when the frame ended good (section 2.1) and x_ok is 1, and cancel
+otherwise. An end turns the way from PENDING to DONE, and a cancel from
+PENDING to CANCELLED, in both cases only when the way at the given set and way
+still holds the key and is PENDING. Both keep the seen bits and the age. A
+cancel therefore withdraws only the entry that the failing frame allocated,
+never one that it only hit, and a bad frame that comes back after a lap still
+finds its seen bit and is removed. A partner copy that arrives after the
+cancel finds CANCELLED and crosses as the first copy.
 
 2.4 Insert into the far table
 -----------------------------
@@ -141,10 +144,11 @@ ingress receives the same verdict as x_done and x_ok.
 
 A crossing is admitted by an egress when its free blocks cover
 ceil((LSDU + 18) / 128) blocks plus the own reserve, and a cross descriptor is
-free (section 4). adm_ok pulses exactly ADM_LAT cycles after the crossing's
-first word is at the egress inputs. The first transmit word of an admitted
-crossing is held until ins_done. With ins_ok = 0 the frame is dropped, its
-blocks are freed, and it is counted as cross_dropped.
+free (section 4). A crossing whose LSDU + 18 is below 20 or above 1528 bytes
+is refused and counted as cross_dropped. adm_ok pulses exactly ADM_LAT cycles
+after the crossing's first word is at the egress inputs. The first transmit
+word of an admitted crossing is held until ins_done. With ins_ok = 0 the frame
+is dropped, its blocks are freed, and it is counted as cross_dropped.
 
 A standby copy carries the x_ref {set, way} of its first copy. The egress
 keeps, for each x_ref, the last first copy that started on it, whether
@@ -164,9 +168,9 @@ never frees or holds a standby bound before it. A freed standby returns its
 blocks and descriptor at once, even while queued, without an event, so that a
 standby queued behind own-ring frames does not block new crossings.
 
-A cross descriptor records age_now at admission. When it is selected and
-(age_now - stamp) mod 8 is 2 or more, the frame is dropped and counted as
-cross_dropped. Section 6 derives this limit.
+A cross descriptor records age_now at admission. One that has waited 2 ticks
+or more when it is selected is dropped and counted as cross_dropped. Section 6
+derives this limit.
 
 2.6 Own-ring frames
 -------------------
@@ -174,10 +178,11 @@ cross_dropped. Section 6 derives this limit.
 Own-ring frames come from the partner port's ingress, have one writer and leave
 in order, so they are packed end to end across blocks. An own-ring frame is
 refused (own_dropped) only while no block is free for its next word, while its
-own descriptor FIFO of 24 frames is full, or while the transmit side behind the
-egress is in reset. A frame cut short in this way is ended with tw_err, which
-the transmit unit sends as gmii_er on its last byte. An ingress never waits on
-an egress.
+own descriptor FIFO of 24 frames is full, while the transmit side behind the
+egress is in reset, or when its source port is reset before it has started to
+leave (Lockyer-QBOX interface specification, section 5.3). A frame cut short
+in this way is ended with tw_err, which the transmit unit sends as gmii_er on
+its last byte. An ingress never waits on an egress.
 
 Own-ring frames have strict priority at frame boundaries. The own backlog grows
 only while a crossing is being sent, or when the receive clock runs faster than
@@ -244,7 +249,9 @@ start on a fresh block and are admitted against their LSDU size as in
 section 2.5. Two maximum cross frames arriving together at an idle egress need
 24 blocks plus the own reserve of 2, which leaves 6 of 32, so both are
 admitted. A cross writer writes only inside its reservation. A frame that runs
-past LSDU + 18 bytes, or ends short of it, is ended with tw_err.
+past LSDU + 18 bytes, or ends short of it, is ended with tw_err. One that runs
+past is cut after LSDU + 18 bytes, or at its own end when that lies in the same
+8-byte word of the frame.
 
 The buffer's single port serves the own-ring writer, two crossing writers and
 the transmit reader, about 52% of its cycles at line rate. Its read data comes
@@ -289,7 +296,7 @@ the three cycles of RD, DQ and CMP, ten cycles in all. At 125 MB/s against 120
 MHz the port delivers 1.04 bytes per core cycle, so at most 11 bytes arrive
 meanwhile. The 20 bytes up to the key and these 11 bytes fill four 64-bit
 words, so the staging FIFO of four 64-bit words covers the wait with one word
-to spare. The crossing is launched with the first two staged words in cycle 4
+to spare. The crossing is launched with the first two staged words in cycle 5
 of the latency budget (section 7).
 
 6. Age window and scrub tick
@@ -341,21 +348,24 @@ cycles. The budget is given below.
 ======  ========================================================================
 Cycle   Event
 ======  ========================================================================
-0       Key complete, lookup request registered
-1 to 3  RD, DQ, CMP (one more cycle when the read slot is taken)
-4       Crossing launched with the first two staged words, captured at the far
+0       Sequence-number word read from the crossing FIFO and registered by the
+        receive unit
+1       Key complete, lookup request registered
+2 to 4  RD, DQ, CMP (one more cycle when the read slot is taken)
+5       Crossing launched with the first two staged words, captured at the far
         egress
-5       First buffer word written, descriptor pushed
-6       Scheduler selects the frame
-7 to 8  Buffer read, data registered
-9       First word written into the far transmit unit
+6       First buffer word written, descriptor pushed
+7       Scheduler selects the frame
+8 to 9  Buffer read, data registered
+10      First word written into the far transmit unit
 ======  ========================================================================
 
-The path takes 9 or 10 cycles. The insert into the far table runs beside the
+The path takes 10 or 11 cycles. The insert into the far table runs beside the
 buffer write and is not on this path. The testbench measures at the PHY pins
 and subtracts two allowances. The receive front is 3 receive cycles from the
-edge that presents byte 19 to its write into the crossing FIFO, and then the
-core edge after that write and 2 more (pointer synchronizer and its register).
+receive clock edge at which the PHY launches byte 19 to its write into the
+crossing FIFO, and then the core edge after that write and 3 more (pointer
+synchronizer, its register and the read of the word).
 The transmit back is the transmit edge after the write and 3 more
 (synchronizer, register and launch register) until gmii_en rises.
 
@@ -458,12 +468,12 @@ port_en bit is 0, or its lane has lost sync. A reset asserts at once in every
 domain, and its release takes two cycles of each clock, 17 ns. The release of
 a port then runs through the lane and reset synchronizers (about seven core
 cycles and two receive cycles) and the restart handshake of the receive and
-transmit crossing FIFOs (about seven cycles of each clock), so a port takes a
-frame whose preamble starts 300 ns or more after its reset ends. The 1 us
-minimum covers all of this more than three times over. The soft-reset bit
-cannot in practice be held for less, because the two SPI writes that set and
-clear it are at least 40 SCK periods (4 us) apart. A lane sync loss shorter
-than 1 us may or may not reset the port.
+transmit crossing FIFOs (about seven cycles of each clock), so the port is
+ready well within the 300 ns of the Lockyer-QBOX interface specification,
+section 5.1. The 1 us minimum covers all of this more than three times over.
+The soft-reset bit cannot in practice be held for less, because the two SPI
+writes that set and clear it are at least 40 SCK periods (4 us) apart. A lane
+sync loss shorter than 1 us may or may not reset the port.
 
 The SPI shift logic is reset directly from the pads while rst_n is low or
 spi_csn is high, because SCK does not run outside a transfer. The first SPI
