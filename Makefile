@@ -7,7 +7,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/qbox_chip.toml
 
-.PHONY: all lock bench function ci early signoff signoff-run signoff-pads-open own-checks xcheck scan-shift \
+.PHONY: all lock bench function ci early signoff signoff-run signoff-pads-open own-checks xcheck late-clear scan-shift \
         check-phy-arcs check-clock-tree check-analog clean
 
 all: place
@@ -32,6 +32,10 @@ function:
 # Four-state reset check
 xcheck:
 	bash scripts/xcheck.sh
+
+# Port resets cleared one core cycle late, on the RTL
+late-clear:
+	bash scripts/late_clear.sh
 
 # PHY Liberty arcs as OpenSTA reads them
 check-phy-arcs:
@@ -72,7 +76,7 @@ check-routing-layers:
 # target fails if any of them failed.
 own-checks:
 	@failed=0; \
-	for target in check-clock-tree check-analog check-lanes check-routing-layers scan-shift xcheck; do \
+	for target in check-clock-tree check-analog check-lanes check-routing-layers scan-shift xcheck late-clear; do \
 	  if $(MAKE) --no-print-directory $$target SCAN_ODB=$(FINAL_ODB); then \
 	    echo "own-checks: $$target PASS"; \
 	  else \

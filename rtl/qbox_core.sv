@@ -161,9 +161,8 @@ module qbox_core
   // Admission flags, indexed by the egress port
   logic [1:0]  adm_ok [4];
 
-  // Crossing starts, keys and admissions of ports out of reset
+  // Crossing starts and admissions of ports out of reset
   logic        x_start_live [4];
-  logic [63:0] x_key_live   [4];
   logic [1:0]  adm_ok_live  [4];
 
   // Transmit words
@@ -319,21 +318,22 @@ module qbox_core
 
     // A port's reset clears its registers asynchronously, a cycle after
     // port_run falls, so everything that the tables and the counters take
-    // from them is masked by port_in_reset, which rises on that edge.
+    // from them is masked by port_in_reset, which rises on that edge. The
+    // keys are left out: they come from key_q, which has no reset, and the
+    // table reads a key one cycle after its grant, which may be that edge.
     logic live;
 
     assign live = ~port_in_reset[p];
 
     assign lk_req[RING][SIDE]            = port_lk_req[p] & live;
-    assign lk_key[RING][64*SIDE +: 64]   = port_lk_key[p] & {64{live}};
+    assign lk_key[RING][64*SIDE +: 64]   = port_lk_key[p];
     assign lk_set[RING][8*SIDE +: 8]     = port_lk_set[p] & {8{live}};
     assign ec_req[RING][SIDE]            = port_ec_req[p] & live;
     assign ec_cancel[RING][SIDE]         = port_ec_cancel[p] & live;
-    assign ec_key[RING][64*SIDE +: 64]   = port_ec_key[p] & {64{live}};
+    assign ec_key[RING][64*SIDE +: 64]   = port_ec_key[p];
     assign ec_set[RING][8*SIDE +: 8]     = port_ec_set[p] & {8{live}};
     assign ec_way[RING][SIDE]            = port_ec_way[p] & live;
     assign x_start_live[p]               = x_valid[p] & x_sof[p] & live;
-    assign x_key_live[p]                 = x_key[p] & {64{live}};
     assign adm_ok_live[p]                = adm_ok[p] & {2{live}};
 
     // Frames offered to an egress in reset are refused and counted here
@@ -362,7 +362,7 @@ module qbox_core
 
     // A crossing is inserted when either egress of this ring admits it
     assign ins_start[r] = {x_start_live[2*FAR+1], x_start_live[2*FAR]};
-    assign ins_key[r]   = {x_key_live[2*FAR+1], x_key_live[2*FAR]};
+    assign ins_key[r]   = {x_key[2*FAR+1], x_key[2*FAR]};
     assign ins_admit[r] = adm_ok_live[2*r] | adm_ok_live[2*r+1];
 
     qbox_table u_table (

@@ -1808,9 +1808,12 @@ module qbox_egress
   assert property (@(posedge clk) disable iff (!rst_n) !(select_mask != '0 && (select_mask & discard_mask) != '0));
   assert property (@(posedge clk) disable iff (!rst_n) !(pick_cross && (head & bound_waiting) != '0));
   assert property (@(posedge clk) disable iff (!rst_n) !(fast_go && port_enable));
-  assert property (@(posedge clk) disable iff (!rst_n) !(own_abort && own_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(x_abort[0] && x_valid[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(x_abort[1] && x_valid[1]));
+
+  // A source in reset may still drive valid in the cycle its abort rises,
+  // because its clear arrives during that cycle, but never after it
+  assert property (@(posedge clk) disable iff (!rst_n) !(own_abort_q && own_abort && own_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(x_abort_q[0] && x_abort[0] && x_valid[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(x_abort_q[1] && x_abort[1] && x_valid[1]));
   assert property (@(posedge clk) disable iff (!rst_n) !(own_drop && own_walk_busy));
 
 endmodule

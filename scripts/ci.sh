@@ -38,6 +38,9 @@ step phy-arcs make check-phy-arcs
 # Four-state reset simulation
 step xcheck make xcheck
 
+# Port resets cleared one core cycle late
+step late-clear make late-clear
+
 # Flow through global placement, with its own checks
 step place make place PLACE_REPAIR=0
 
