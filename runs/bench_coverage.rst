@@ -88,20 +88,27 @@ cd8e8c1, added cases               1652/1689, 97.81%   687/704, 97.59%
 cd8e8c1, added cases, exclusions   1652/1672, 98.80%   685/696, 98.42%     36.8       27/30, 16/20
 ccf5119, added cases, exclusions   1660/1680, 98.81%   685/696, 98.42%     35.5       27/30, 16/20
 d1ef5e3, one more model case       1660/1680, 98.81%   685/696, 98.42%     35.6       27/30, 17/20
+8b91ae0, runts and stale hold      1660/1680, 98.81%   685/696, 98.42%     28.1       27/30, 17/20
 =================================  ==================  ==================  =========  ============
 
 The bench time of the first run comes from a bench run alone on a copy of
 that commit. The added cases cost about 1.5 s, and the same tree gave figures
-about 1 s apart on a loaded machine. The last three rows are each one run of
+about 1 s apart on a loaded machine. The three rows before 8b91ae0 are each one run of
 the lock, design, bench, mutants and coverage groups, and all passed. On
 three cores such a run takes 18 to 19 minutes, against about 8 minutes on all
 cores.
 
-The last row adds the model case standby_after_first_dropped, which answers
+The row of d1ef5e3 adds the model case standby_after_first_dropped, which answers
 the slot_bound survivor of egress 1 (see the mutant record) and leaves the
 coverage figures as they were. Six survivors remain. Two of them (the
 transmit preamble's error end and the FIFO writer's release) lie in the
 excluded restart code.
+
+The row of 8b91ae0 adds the tagged runts and the crossing held 8 ticks to the
+cases run, with the port reset mask in the RTL. It is the function group of
+CI on a clean clone of 8b91ae0, on another machine than the rows before, so
+its bench time is not comparable with theirs. The six survivors are those of
+d1ef5e3.
 
 5. Still uncovered
 ------------------

@@ -25,3 +25,4 @@ r22,full,6_final (sealed),2520,0.068,0.00,0.031,0,2,,2065580,57.4,80707,"make si
 r23,full,6_final (sealed),2520,0.132,0.00,0.056,0,2,,2065680,57.4,80707,"make signoff on a clean clone of cc92ac7 (flow of cc92ac7: rebuffer chain links removed at global route and in the ECO, drivers sized up in the ECO where the extracted load is above Liberty's limit less 10%), no hand step: placed -0.07 (TNS -1.75); tree -0.07 (hold +0.10); global route -2.45 before, -0.29 after its repair, 67 links out, second repair -0.06, 64 links out +0.07, -0.04 after antennas; router 0 violations after 12 iterations and two antenna rounds; ECO chains step no link left, shift 4 hold buffers, func 2 clock-slew buffers, 18 design buffers, 5 registers sized up, 1 resized, 15 hold buffers, +0.13 ns by its own extraction; sealed GDS in 4 h 55 min; sign-off SIGNOFF FAIL, 22 passed: setup met (+0.1319 ns func slow), hold met everywhere (+0.0562 worst), no output over its capacitance limit, electrical failed only on its stale pending row (removed), 2 density items (M3Fil.h 24.805 and 24.575%), clock-pin slew 139.4 ps slow (own script); all six own checks pass; see runs/r23_run.rst"
 r23f4,sign-off,6_final (sealed),2520,0.132,0.00,0.056,0,0,,2065680,57.4,80707,"not a clean run: the fill of 6190f9b (Metal3 gap fill 0.43 um from other Metal3) by hand on r23's routed GDS, whole sign-off from a clean clone of 6190f9b with -D results: SIGNOFF OPEN, 24 passed, open only on the 'tool:' rows (gatesim, routing, power, ir, parasitics, electrical); drc 3 of 3 (M3Fil.h windows 26.113 and 26.272%, r23 24.805 and 24.575%), lvs 25 of 25; timing is r23's; see runs/r23_fill4_run.rst"
 r24,full,6_final (sealed),2520,0.132,0.00,0.056,0,2,,2065680,57.4,80707,"make signoff on a clean clone of 52f34ed (flow of cc92ac7, the flow of r23), no hand step: every stage result up to the final netlist, DEF and SPEF that of r23 (byte for byte, the SPEF but for its date), each stage log line for line; sealed GDS in 5 h 34 min beside the fill trial and CI; sign-off SIGNOFF OPEN, 22 passed, open only on pending rows: the 'tool:' rows and the density row (M3Fil.h 24.805 and 24.575%, the fill of r23); setup +0.1319 ns, hold +0.0562 ns, lvs 25 of 25; all six own checks pass; see runs/r24_run.rst"
+r25,tree,4_cts,2520,-0.02,,0.10,,,,,,,"make signoff on a clean clone of e4792dd (the first RTL mends: tagged runts, held stale flag, port reset mask with the keys), stopped after 36 min at the start of global route because 8b91ae0 took the keys out of the mask: placed -0.03 ns (TNS -0.34; r23 -0.07, TNS -1.75), tree -0.02 ns setup and +0.10 ns hold in the func mode (r23 -0.07, +0.10); a measure of the masks' cost, not of the current RTL"
