@@ -78,19 +78,27 @@ ECO_ORFS     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(ECO_CORN
                  QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.1 QBOX_ECO_SETUP_MARGIN=0.05 \
                  QBOX_ECO_DESIGN_MARGIN=10
 
+# A second pass of the hold kind follows. On r26 the func step's hold repair
+# reached +0.10 ns by its estimate but read -0.02 ns once its repairs were
+# routed, and the sign-off read -0.007 ns (func) and -0.035 ns (shift) at the
+# fast corner; the second pass on a copy of that database left hold at
+# +0.065 ns in the sign-off's slack, setup unchanged.
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
-	  $(MAKE) --no-print-directory eco-steps && touch $(ECO_STAMP); \
+	  $(MAKE) --no-print-directory eco-steps && \
+	  $(MAKE) --no-print-directory eco-steps ECO_KIND=hold ECO_PASS=_hold && touch $(ECO_STAMP); \
 	fi
 
 # The full kind first removes the rebuffer chain links that leave no net over
 # QBOX_CHAIN_SPAN_UM (flow/eco.tcl, step chains), then the repairs follow.
+ECO_PASS ?=
+
 eco-steps:
 	$(if $(filter full,$(ECO_KIND)),$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_chains QBOX_ECO_MODE=func QBOX_ECO_STEP=chains)
-	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift_extract QBOX_ECO_MODE=shift QBOX_ECO_STEP=extract
-	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift QBOX_ECO_MODE=shift QBOX_ECO_STEP=repair
-	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func_extract QBOX_ECO_MODE=func QBOX_ECO_STEP=extract
-	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func QBOX_ECO_MODE=func QBOX_ECO_STEP=repair
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift_extract$(ECO_PASS) QBOX_ECO_MODE=shift QBOX_ECO_STEP=extract
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_shift$(ECO_PASS) QBOX_ECO_MODE=shift QBOX_ECO_STEP=repair
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func_extract$(ECO_PASS) QBOX_ECO_MODE=func QBOX_ECO_STEP=extract
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=5_4_eco_func$(ECO_PASS) QBOX_ECO_MODE=func QBOX_ECO_STEP=repair
 
 # ORFS's finish stage merges the GDS, so the PHY's abstract GDS comes first
 PHY_GDS    := $(abspath $(BUILD))/gds/phy_1000bx.gds
