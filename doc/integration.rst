@@ -357,7 +357,8 @@ window holds a PHY. Four fills were tried:
    pending density row, which it asked to remove. The two windows read
    26.113% and 26.272% of Metal3 (a KLayout measurement with the layers
    that the deck reads: drawing, pin and filler), the chip 51.11% against
-   the 60% maximum. Not yet in a clean run.
+   the 60% maximum. In the clean run r26 the sign-off's drc passed all 3
+   items with no density marker.
 
 With attempt 4 the chip meets the density rules with the abstract GDS, so
 the PHY's own GDS needs no fill for the chip's windows. The figures of

@@ -26,3 +26,5 @@ r23,full,6_final (sealed),2520,0.132,0.00,0.056,0,2,,2065680,57.4,80707,"make si
 r23f4,sign-off,6_final (sealed),2520,0.132,0.00,0.056,0,0,,2065680,57.4,80707,"not a clean run: the fill of 6190f9b (Metal3 gap fill 0.43 um from other Metal3) by hand on r23's routed GDS, whole sign-off from a clean clone of 6190f9b with -D results: SIGNOFF OPEN, 24 passed, open only on the 'tool:' rows (gatesim, routing, power, ir, parasitics, electrical); drc 3 of 3 (M3Fil.h windows 26.113 and 26.272%, r23 24.805 and 24.575%), lvs 25 of 25; timing is r23's; see runs/r23_fill4_run.rst"
 r24,full,6_final (sealed),2520,0.132,0.00,0.056,0,2,,2065680,57.4,80707,"make signoff on a clean clone of 52f34ed (flow of cc92ac7, the flow of r23), no hand step: every stage result up to the final netlist, DEF and SPEF that of r23 (byte for byte, the SPEF but for its date), each stage log line for line; sealed GDS in 5 h 34 min beside the fill trial and CI; sign-off SIGNOFF OPEN, 22 passed, open only on pending rows: the 'tool:' rows and the density row (M3Fil.h 24.805 and 24.575%, the fill of r23); setup +0.1319 ns, hold +0.0562 ns, lvs 25 of 25; all six own checks pass; see runs/r24_run.rst"
 r25,tree,4_cts,2520,-0.02,,0.10,,,,,,,"make signoff on a clean clone of e4792dd (the first RTL mends: tagged runts, held stale flag, port reset mask with the keys), stopped after 36 min at the start of global route because 8b91ae0 took the keys out of the mask: placed -0.03 ns (TNS -0.34; r23 -0.07, TNS -1.75), tree -0.02 ns setup and +0.10 ns hold in the func mode (r23 -0.07, +0.10); a measure of the masks' cost, not of the current RTL"
+r26,full,6_final (sealed),2520,0.067,0.00,-0.035,0,0,,2065402,57.4,80876,"make signoff on a clean clone of 8b91ae0 (the RTL mends: tagged runts, stale flag held, port reset mask without the keys; flow of cc92ac7 with the fourth fill), no hand step, on a new 15-core machine: placed -0.05 (TNS -1.26); tree -0.00 (hold +0.10); global route -2.64 before, +0.01 after its repairs and 102 and 43 chain cells out, -0.09 after antennas (hold -0.16), no overflow; router 0 violations; ECO shift 23 hold buffers, func 5 clock-slew, 15 design, 3 setup and 10 hold buffers, 3 drivers sized up, +0.07 ns and hold -0.02 ns by its own extraction; sealed GDS in 2 h 50 min; sign-off SIGNOFF FAIL, 22 passed: slack failed on hold at the fast corner (func -0.0068 ns, 3 endpoints, write_key_q into a ring-1 key SRAM; shift -0.0352 ns, 4 endpoints, u_tx shift chain), setup met (+0.0674 ns func slow); drc 3 of 3 with the fourth fill, lvs 25 of 25; open only on the 'tool:' rows otherwise; all seven own checks pass; pads-open 24/5/6 at 377.4 mW, ir 0.844%; see runs/r26_run.rst"
+r26h,eco (trial),6_final,2520,0.067,0.00,0.065,0,,,,,,"not a clean run: a second ECO pass of the hold kind (make eco-steps ECO_KIND=hold) on a copy of r26's routed database, then the fill cells and finish by ORFS do- targets (the copy's make gds had restarted from detailed placement and was stopped); shift 3 hold buffers, func 2 clock-slew and 6 hold buffers; the sign-off's slack alone: 39 of 39, setup +0.0674 ns, hold +0.0646 ns (r26 -0.0352); GDS not sealed, no other check; the pass is in the chain since a0434d4; see runs/r26_run.rst"

@@ -7,65 +7,66 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r23](runs/r23_route.png)
+![Sealed GDS of qbox_chip, run r26](runs/r26_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the figure of
-run r23, the newest clean run: `make signoff FLOW_CORES=12` on a clean clone of cc92ac7 (whose flow is that of
-cc92ac7) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
-(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r23_run.rst). r22 (1371a06)
-is the clean run before it (runs/r22_run.rst). r24 (52f34ed, the same flow) repeated every stage result of r23 up to
-the final netlist, DEF and SPEF, and ended with SIGNOFF OPEN (runs/r24_run.rst). Figures from the project's own scripts say so. Release 1.0 is the older
-r14c database (doc/release.rst), which neither replaces, since neither is signed off. The chip is one flat level, so
-its flat timing is the sign-off's own timing of that level.
+run r26, the newest clean run and the first of the current RTL: `make signoff FLOW_CORES=12` on a clean clone of
+8b91ae0 with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
+(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r26_run.rst). r23
+(cc92ac7, runs/r23_run.rst) is the last clean run of the RTL before the mends of e4792dd and 8b91ae0 (see Status),
+and r24 (52f34ed) repeated it stage for stage. Figures from the project's own scripts say so. Release 1.0 is the
+older r14c database (doc/release.rst), which neither replaces, since none is signed off. The chip is one flat level,
+so its flat timing is the sign-off's own timing of that level.
 
-| Target | Limit | Measured (r23, cc92ac7, unless named) | r22 (1371a06) | r14c (release 1.0) |
+| Target | Limit | Measured (r26, 8b91ae0, unless named) | r23 (cc92ac7) | r14c (release 1.0) |
 |---|---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.1319 ns in the func mode at the slow corner (ring-0 table dq_key_q[0][96] to key_addr_q[7]); met; shift mode +0.7965 ns; typical (+2.1799 ns) and fast (+2.9813 ns) corners met | +0.0676 ns | +0.079 ns |
-| Setup at placement | within about 5% of 8.333 ns | -0.07 ns (TNS -1.75 ns) | -0.07 ns | -0.04 ns (r10) |
-| Hold, slow, typical and fast corners, func | >= 0 | +0.1873, +0.1503 and +0.0562 ns; met | +0.0314 ns at fast | -0.0018 ns at fast |
-| Hold, shift mode | >= 0 | +0.1172, +0.1369 and +0.0562 ns; met | +0.0314 ns at fast | -0.0018 ns at fast |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.971 ns (own check, OpenRCX, slow); register skew 0.702 ns | 1.971 ns | 1.971 ns |
-| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | 139.4 ps slow, 105.5 ps typical, 86.6 ps fast; met | 139.1 ps slow | 287.1 ps slow |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.0674 ns in the func mode at the slow corner (egress 1 pending_taken[0] to free_map[22]); met; shift mode +1.5153 ns; typical (+2.2094 ns) and fast (+3.0079 ns) corners met | +0.1319 ns | +0.079 ns |
+| Setup at placement | within about 5% of 8.333 ns | -0.05 ns (TNS -1.26 ns) | -0.07 ns | -0.04 ns (r10) |
+| Hold, slow, typical and fast corners, func | >= 0 | +0.1883, +0.0540 and **-0.0068 ns**; not met at the fast corner (3 endpoints, write_key_q into a ring-1 key SRAM) | +0.0562 ns at fast | -0.0018 ns at fast |
+| Hold, shift mode | >= 0 | +0.1671, +0.0366 and **-0.0352 ns**; not met at the fast corner (4 endpoints, the port 3 transmit shift chain) | +0.0562 ns at fast | -0.0018 ns at fast |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.970 ns (own check, OpenRCX, slow); register skew 0.700 ns | 1.971 ns | 1.971 ns |
+| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | not run on r26 (the sign-off's clocks check passed, clock slew 100.8 ps) | 139.4 ps slow | 287.1 ps slow |
 | Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | 11 | 11 |
 | Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | 100 | 100 |
 | Starting utilization | 53% | 53.0% after placement (r08); 57.4% final (own check) | 57.4% | 57.0% final |
-| Static IR drop, core rails | <= 3% | 0.825% on VDD, 0.713% on VSS, at 378.1 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.825% | 0.79%, 370.0 mW |
+| Static IR drop, core rails | <= 3% | 0.844% (10.13 mV) on the worse rail, at 377.4 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.825% | 0.79%, 370.0 mW |
 | Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 8.85 mV avss, 6.16 mV avdd, current density 0.469 of the limit, and no TopMetal2 short (own check) | the same | 9.56 mV, 0.33 |
 | Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | the same | the same |
-| Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,707 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 | 80,707 |
+| Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,876 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 | 80,707 |
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. r24, `make signoff FLOW_CORES=12` on a clean clone
-of 52f34ed with no hand step, ended with **SIGNOFF OPEN** (22 passed; open: gatesim, routing, power, ir, drc,
-parasitics and electrical, each only on its pending row: the 'tool:' rows and the density row that 52f34ed still
-carried), the first clean run with nothing failing off its pending list; its stage results are r23's, so the figures
-below are r23's and r24's alike (runs/r24_run.rst, runs/r24_signoff_excerpt.txt). r23's whole sign-off ended with SIGNOFF FAIL (22
-passed; failed: electrical; open on their rows: gatesim, routing, power, ir, drc and parasitics; the tool's lines are in runs/r23_signoff_excerpt.txt). electrical failed only on its pending row (the register
-output over 300 fF of r22), under which nothing fails any more, and that row is removed; a run of the electrical
-check alone on r23's build with the row removed ended with electrical open on its 'tool:' rows only. Every other check
-that did not pass was open on its pending row: the 'tool:' rows and the density miss. The fourth fill (6190f9b)
-removes the density miss: a whole sign-off of r23's routed database with it (trial r23-fill4, not a clean run: the
-GDS stage by hand, the sign-off from a clean clone of 6190f9b with `-D results`) ended with **SIGNOFF OPEN**, 24
-passed, open only on the 'tool:' rows, drc 3 of 3 and lvs 25 of 25 (runs/r23_fill4_run.rst). Setup and hold are met in both
-modes at every corner (setup +0.1319 ns, hold +0.0562 ns), no pin is over its capacitance limit,
-and lvs passed (25 of 25). The RTL was frozen at ccf5119; the one change since (0d5daed) removes the analog supply
-pads' logic ports. The die outline is 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
-All six own checks passed on r23.
+The design is **not signed off**. No run has given SIGNOFF PASS. r26, `make signoff FLOW_CORES=12` on a clean clone
+of 8b91ae0 with no hand step, the first layout of the current RTL, ended with **SIGNOFF FAIL** (22 passed; failed:
+slack; open: gatesim, routing, power, ir, parasitics and electrical, each only on its 'tool:' row; runs/r26_run.rst,
+runs/r26_signoff_excerpt.txt). slack failed on hold at the fast corner alone: -0.0068 ns in the func mode (3
+endpoints, write_key_q into a ring-1 key SRAM) and -0.0352 ns in the shift mode (4 endpoints, the port 3 transmit
+shift chain), where the ECO's own extraction had read -0.02 and +0.09 ns. Setup is met in both modes at every corner
+(+0.0674 ns func slow). drc passed 3 of 3 with the fourth fill, the first clean run without a density item, and lvs
+25 of 25. All seven own checks and the pads-open run passed.
+
+r24 (52f34ed), the last clean run of the RTL before the mends, ended with SIGNOFF OPEN, open only on its pending rows
+(the 'tool:' rows and the density row that it still carried), with setup +0.1319 ns and hold +0.0562 ns
+(runs/r24_run.rst; its stage results are r23's). The RTL was frozen at ccf5119. Two changes followed: 0d5daed removes
+the analog supply pads' logic ports, and e4792dd and 8b91ae0 mend three faults (below). The die outline is 3240 x
+3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
 - `make signoff` from a clean checkout reaches the sealed GDS, the whole sign-off with `--record`, the pads-open run
   and the own checks with no hand step (r23, cc92ac7, 4 h 55 min to the sealed GDS at 12 threads; r22, r21 and r20
   likewise).
-- Setup in both modes at every corner (r23: +0.1319 ns func slow; r22 +0.0676 ns; r21 -0.1667 ns), after
+- Setup in both modes at every corner (r26: +0.0674 ns func slow; r23 +0.1319 ns; r22 +0.0676 ns; r21 -0.1667 ns), after
   the rebuffer chain links are taken out at global route (3e3b777: the stage ends at -0.04 ns against r22's -0.29 ns)
   and the design and setup repair in the ECO's func step (ccd9702).
-- Hold in both modes at every corner on the last three clean runs (r23: worst +0.0562 ns; r22 +0.0314 ns;
-  r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress SRAMs on the gate copy of their feeding registers and the hold ECO
-  in the chain.
+- Hold in both modes at every corner on r21 to r24, the clean runs of the RTL before the mends (r23: worst +0.0562 ns;
+  r22 +0.0314 ns; r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress SRAMs on the gate copy of their
+  feeding registers and the hold ECO in the chain. r26 misses it at the fast corner (see Open).
+- Density: drc passes 3 of 3 on r26, the first clean run with the fourth fill (6190f9b, Metal3 gap fill kept
+  0.43 um from other Metal3, doc/integration.rst, section 8.1); r23 had missed M3Fil.h at 24.805% and 24.575% in
+  the two windows that hold part of a PHY.
 - Output load: no cell output over its Liberty capacitance limit (r22: key_addr_q[3]/Q of the ring-0 table at
   301.6 fF against 300 fF). The ECO's design repair counted that net and left it; its placement estimate was
   144.7 fF against 301.6 fF extracted, which is consistent with the repair planning its buffers on its own estimate
@@ -85,8 +86,17 @@ Closed:
 - Specification, interface and integration documents in doc/, with the design review table; the release note of
   release 1.0 (doc/release.rst), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
+- Three RTL faults mended at e4792dd and 8b91ae0, each with a test that fails on the RTL before it and passes on it: a tagged
+  frame of 17 to 19 bytes (it ends before byte 19) is passed and not crossed (bench run cases, "tagged runts", all
+  four ports, with and without an FCS); a crossing held 8 or 9 ticks behind own frames is dropped as stale, since
+  the stale flag is held once set (cases, "crossing held 8 ticks", with its ring closed); every input that the
+  tables and the counters take from a port is masked by port_in_reset, so a port's asynchronous clear no longer
+  reaches them on an untimed path (`make late-clear`, an own simulation of the bench's resets run with
+  every port's clear held past the next core edge: 115 resets held, 18,292 edges checked, 5 of them with the port
+  active; it fails on the RTL before e4792dd on lk_req, ec_req and rx_frame). The keys are not masked, because
+  they come from registers without reset (8b91ae0).
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
-  mutants 27 of 30 and 17 of 20, both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
+  mutants 27 of 30 and 17 of 20 (on e4792dd: 1660 of 1680 lines, 685 of 696 branches, the same six survivors), both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
   below the taps; insertion 1.971 ns against 3.0 ns.
 - Routing on Metal2 to Metal5 with the router ending at no violation (r23: 12 iterations, two antenna rounds, and
@@ -97,27 +107,30 @@ Closed:
   r23, each shown failing on a broken copy (runs/closure_checks.rst).
 - The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
   the placement check asks for, with its reason (runs/closure_checks.rst).
-- The final netlist's bench (24 items), power (378.1 mW) and core IR drop (0.825%), by the sign-off on a copy with
-  the analog supply pad pins open (`make signoff-pads-open`, r23); see the 'tool:' rows below.
-- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r23.
+- The final netlist's bench (24 items), power (377.4 mW) and core IR drop (0.844%), by the sign-off on a copy with
+  the analog supply pad pins open (`make signoff-pads-open`, r26; r23 378.1 mW and 0.825%); see the 'tool:' rows
+  below.
+- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r26.
 
 Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 
-- Density in a clean run: r23's sign-off left 2 density items, M3Fil.h at 24.805% and 24.575% against 25% in the
-  windows (400,800)-(1200,1600) and (2000,800)-(2800,1600) um, each holding part of a PHY whose abstract GDS has no
-  fill. The fourth fill (Metal3 gap fill kept 0.43 um from other Metal3, doc/integration.rst, section 8.1) was run on
-  r23's routed GDS only: the kit's density deck found no marker, the two windows read 26.113% and 26.272%, the
-  sign-off's drc alone on that GDS failed on nothing but the density row, which it asked to remove
-  (runs/r23_fill4_drc_excerpt.txt), and the whole sign-off of trial r23-fill4 passed drc (runs/r23_fill4_run.rst);
-  the row is removed. No clean run has this fill yet.
-- 'tool:' rows, tried again on r24 and r23 with signoff 1.6d and unchanged: the sign-off builds its gate-level model of
+- Hold at the fast corner on r26, the layout of the current RTL: -0.0068 ns in the func mode (3 endpoints,
+  write_key_q into the ring-1 way-1 key SRAM's A_DIN) and -0.0352 ns in the shift mode (4 endpoints, the port 3
+  transmit shift chain into SCD), where the ECO's own extraction read -0.02 and +0.09 ns, so its 0.1 ns hold margin
+  does not cover the difference from the sign-off's extraction on the shift path. Both stand in signoff/pending
+  with their figures. A second ECO pass of the hold kind on a copy of r26's routed database (trial r26h: 3 hold
+  buffers in the shift step, 2 clock-slew and 6 hold buffers in the func step, then the finish stage) left the
+  sign-off's slack at 39 of 39, hold +0.0646 ns and setup +0.0674 ns (runs/r26_run.rst, section 4). The chain runs
+  that pass since a0434d4 (flow/flow.mk, target eco); no clean run has it yet, and the
+  trial ran the sign-off's slack alone.
+- 'tool:' rows, open in the same way on r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
-  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r23); routing's
+  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r26); routing's
   top_layer counts the signal ports on the bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on
-  r23); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
-  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r23).
+  r26); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
+  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r26).
 - Release 1.0 (r14c): its release run ended with SIGNOFF FAIL on its rows (runs/r14c_release_excerpt.txt); no
-  release is built from r20 to r23. With the capacitance row removed, every check of r23 that did not pass stands
+  release is built from r20 to r26. With the capacitance row removed, every check of r23 that did not pass stands
   on a pending row, so a release run, which allows nothing open, would not pass either.
 - Known weaknesses, found by review, by the models or by probes, and not changed: an INSERTED way is never replaced
   before it expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a
@@ -130,6 +143,13 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
   sides of a PHY. The egress gate copy u_gate_copy8 of port 3 serves registers 250 um apart (slot_stamp and
   u_order registers just below u_phy2 and the rest at y 690 to 880 um), and its tree's clock arrivals spread over
   0.434 ns (r20, slow), against 0.1 ns or less on most copies.
+- Weaknesses of the port reset mask and its check: the late-clear simulation delays a port's whole clear by one
+  core cycle, the extreme, and never in part, and leaves the receive and transmit resets on time; it covers only
+  the port resets of the bench's resets run (none with port_en at 0, the gated-clock case), and on those only
+  lk_req, ec_req and rx_frame were active on the edge after a late clear, so the masks of the crossing starts,
+  admissions and the other events were checked only as held at 0 in reset. By reasoning, not tested: a lookup
+  that already waits inside a table when its port enters reset is still granted, with set 0 from the mask and the
+  frame's key, and may leave a PENDING way in set 0 until it expires.
 
 ## Building and testing
 
@@ -138,7 +158,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off groups lock, design, bench, mutants and coverage, the PHY arc check, the four-state reset
-simulation (`make xcheck`), the flow through placement without the setup repair (`make place PLACE_REPAIR=0`) with
+simulation (`make xcheck`), the late port clear simulation (`make late-clear`), the flow through placement without the setup repair (`make place PLACE_REPAIR=0`) with
 its checks, `signoff run --early` on the placed database, the floorplan check (`make check-floorplan`) and the scan
 shift simulation. It passed on a clean clone of 1b3bb5a in 30 minutes (function group 6.9, placement 16.5, early
 run 3.4, scan shift 2.7), run with 4 flow threads at low priority beside a flow run and two sign-off runs on the
@@ -155,7 +175,9 @@ of r21; and on a clean clone of 3e3b777 (rebuffer chain links) in 31 minutes (fu
 17.5, early run 3.5, scan shift 2.3) beside run r22; and on a clean clone of cc92ac7 (the ECO's driver sizing) in
 30.5 minutes (function group 6.1, placement 17.5, early run 3.6, scan shift 2.4) beside run r23; and on a clean
 clone of 8fa6c0d (the fourth fill) in 34 minutes (function group 8.9, placement 18.7, early run 3.5, scan shift 2.3)
-beside run r24.
+beside run r24; and on a clean clone of 8b91ae0 (the RTL mends and the late-clear check), 8 of 8 steps in 20.4
+minutes (function group 5.1, late clear 1.2, placement 9.9, early run 2.2, scan shift 1.8), at 3
+flow threads beside run r26 on a new 15-core machine.
 
 Other targets:
 
@@ -163,7 +185,7 @@ Other targets:
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
-| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish` |
+| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish`, followed by a second pass of the hold kind |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
 | `make handoff` | hand-off set in build/handoff: sealed GDS, DEF, LEF abstract, Liberty models of both modes at three corners, netlists, SPEF per corner, one SDC per mode, PHY views, pad-to-lead list with its check, SHA-256 manifest, read-back (`make handoff-files FLOW_RESULTS=...` on an existing result) |
 | `make signoff-pads-open` | the sign-off's gatesim, power and ir on a copy of the final database with the analog supply pad pins open (scripts/open_analog_pads.tcl) |
@@ -190,4 +212,4 @@ a cache folder.
 | doc/ | specification and notes (reStructuredText) |
 | runs/ | run table (runs.csv), run records and the layout pictures |
 | scripts/ | CI script, own checks, PHY view and GDS generators, GDS finishing |
-| tests/ | test inputs written by the project (cases/) |
+| tests/ | test inputs written by the project (cases/), the late port clear checker and its cell models (late_clear/) |
