@@ -177,7 +177,9 @@ of r21; and on a clean clone of 3e3b777 (rebuffer chain links) in 31 minutes (fu
 clone of 8fa6c0d (the fourth fill) in 34 minutes (function group 8.9, placement 18.7, early run 3.5, scan shift 2.3)
 beside run r24; and on a clean clone of 8b91ae0 (the RTL mends and the late-clear check), 8 of 8 steps in 20.4
 minutes (function group 5.1, late clear 1.2, placement 9.9, early run 2.2, scan shift 1.8), at 3
-flow threads beside run r26 on a new 15-core machine.
+flow threads beside run r26 on a new 15-core machine; and on a clean clone of 59ec594 (the r26 records and the
+second hold pass in the flow) in 19 minutes (function group 3.7, late clear 0.9, placement 9.7, early run 1.9, scan
+shift 1.5) at 8 flow threads with the machine to itself.
 
 Other targets:
 
