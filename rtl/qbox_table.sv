@@ -184,20 +184,25 @@ module qbox_table (
   // ==========================================================================
 
   // A lookup is new in the cycle its request rises, waiting while not yet
-  // granted, and busy from its grant to its answer.
+  // granted, and busy from its grant to its answer. A source holds lk_req
+  // until its answer, so a waiting lookup whose request falls was withdrawn:
+  // its port entered reset (the core masks the request from that edge on).
+  // It is dropped at once and never granted.
   logic [1:0] lookup_new;
   logic [1:0] lookup_wait_q;
+  logic [1:0] lookup_waiting;
   logic [1:0] lookup_busy_q;
   logic [1:0] grant_lookup;
 
-  assign lookup_new = lk_req & ~lookup_busy_q & ~lookup_wait_q;
+  assign lookup_new     = lk_req & ~lookup_busy_q & ~lookup_wait_q;
+  assign lookup_waiting = lookup_wait_q & lk_req;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_wait_q <= 2'b00;
       lookup_busy_q <= 2'b00;
     end else begin
-      lookup_wait_q <= (lookup_wait_q | lookup_new) & ~grant_lookup;
+      lookup_wait_q <= (lookup_waiting | lookup_new) & ~grant_lookup;
       lookup_busy_q <= (lookup_busy_q & ~lk_done) | grant_lookup;
     end
   end
@@ -239,8 +244,8 @@ module qbox_table (
     choose_scrub  = 1'b0;
     if (insert_wait_q != 2'b00) begin
       choose_insert = pick(insert_wait_q, prefer_insert_q);
-    end else if (lookup_wait_q != 2'b00) begin
-      choose_lookup = pick(lookup_wait_q, prefer_lookup_q);
+    end else if (lookup_waiting != 2'b00) begin
+      choose_lookup = pick(lookup_waiting, prefer_lookup_q);
     end else if (ec_req != 2'b00) begin
       choose_ec = pick(ec_req, prefer_ec_q);
     end else if (ins_start != 2'b00) begin
@@ -808,6 +813,7 @@ module qbox_table (
   assign grants = {grant_insert, grant_lookup, grant_ec, grant_scrub};
 
   assert property (@(posedge clk) disable iff (!rst_n) (grants & (grants - 7'd1)) == 7'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) (grant_lookup & ~lk_req) == 2'b00);
   assert property (@(posedge clk) disable iff (!rst_n) (ins_start & (insert_wait_q | admit_known_q | admit_delay1_q | admit_delay2_q)) == 2'b00);
   assert property (@(posedge clk) disable iff (!rst_n) (insert_finish & ~admit_known_q) == 2'b00);
 

@@ -1599,6 +1599,8 @@ module qbox_tb;
     check_restart_frames("resets: swept lane loss");
     check_outputs("resets: swept lane loss");
     excuse_shapes(1'b0);
+
+    waiting_lookups();
   endtask
 
   // Such a frame is skipped whole or taken whole: no copy of it may leave
@@ -1687,6 +1689,89 @@ module qbox_tb;
       check_outputs($sformatf("resets: own frame to port %0d cut while queued", port));
       shape_excused[port ^ 1] = 1'b0;
     end
+  endtask
+
+  // ==========================================================================
+  // Test: a port reset while the port's lookup waits for its table slot
+  // ==========================================================================
+
+  // Both ports of a ring start a 64-byte frame together, so that their
+  // lookups ask the table for a slot together and one of them may wait. The
+  // victim port v is then put into reset (soft_reset, port_en at 0 or lane
+  // sync loss), swept over 12 points 2 ns apart so that port_in_reset rises
+  // in some trials while v's lookup waits for its slot. The frames of this
+  // step have keys outside set 0. Interface specification 5.3: v's requests
+  // stop on that edge, so nothing of v's is written into the table
+  // afterwards, in particular no way of set 0, to which a masked set would
+  // point. Then on the partner a 300-byte frame of set 0, and 0.9 us later
+  // on v a 64-byte frame of set 0 with another key: with set 0 of both
+  // tables empty, the second frame finds a free way and crosses, and no
+  // no_way is counted for it (the model decides both). Each trial ends with
+  // a chip reset, which empties the tables for the next.
+  task automatic reset_group(int v, int kind, real first_ns);
+    realtime t;
+    realtime t0;
+    realtime t1;
+    realtime ta;
+    int      o;
+    int      ring;
+    int      errors_before;
+    int      missed;
+    string   what;
+    o = v ^ 1;
+    ring = v / 2 + 1;
+    what = (kind == 0) ? "soft_reset" : (kind == 1) ? "port_en at 0" : "lane sync loss";
+    missed = 0;
+    for (int k = 0; k < 12; k++) begin
+      errors_before = error_count;
+      t = $realtime + 300.0 + spi_commit_after(40);
+      play(v, make_frame(ring, 64, random_range(1, 255)), t);
+      play(o, make_frame(ring, 64, random_range(1, 255)), t);
+      shape_excused[v] = 1'b1;
+      if (kind == 2) begin
+        t0 = t + first_ns + 2.0 * k;
+        t1 = t0 + RESET_NS;
+        lane_down(v, t0, RESET_NS);
+        wait_until(t1);
+      end else begin
+        wait_until(t + first_ns + 2.0 * k - spi_commit_after(40));
+        if (kind == 0) begin
+          spi_write(REG_CTRL, 32'h0000_000F | (32'h10 << v));
+        end else begin
+          spi_write(REG_CTRL, 32'h0000_000F & ~(32'h1 << v));
+        end
+        t0 = spi_commit_time;
+        spi_write(REG_CTRL, 32'h0000_000F);
+        t1 = spi_commit_time;
+        note_reset(1 << v, 1'b0, t0, t1);
+      end
+      ta = t1 + PORT_READY_NS + 200.0;
+      play(o, make_frame(ring, 300, 0), ta);
+      play(v, make_frame(ring, 64, 0), ta + 900.0);
+      wait_quiet();
+      check_outputs($sformatf("reset while a lookup waits: port %0d, %s, trial %0d", v, what, k));
+      check_counters(1 << v, 8'b1000_0000, $sformatf("reset while a lookup waits: port %0d, %s, trial %0d", v, what, k));
+      if (error_count != errors_before) begin
+        missed = missed + 1;
+      end
+      chip_reset(RESET_NS);
+      #(PORT_READY_NS);
+      excuse_shapes(1'b0);
+    end
+    $display("NOTE reset while a lookup waits: port %0d, %s: %0d of 12 trials with errors", v, what, missed);
+  endtask
+
+  // Both tables, both sides, every kind of port reset. The sweeps start
+  // where the reset's path (SPI commit or lane status) reaches port_in_reset
+  // about one core cycle after the lookup request of a frame started at t.
+  task automatic waiting_lookups();
+    chip_reset(RESET_NS);
+    #(PORT_READY_NS);
+    excuse_shapes(1'b0);
+    reset_group(0, 0, 235.0);
+    reset_group(3, 1, 235.0);
+    reset_group(1, 2, 253.0);
+    reset_group(2, 0, 235.0);
   endtask
 
   // ==========================================================================
@@ -1820,7 +1905,7 @@ module qbox_tb;
       "spi":       watchdog_ns = 800.0e3;
       "admission": watchdog_ns = 600.0e3;
       "cases":     watchdog_ns = 800.0e3;
-      "resets":    watchdog_ns = 1100.0e3;
+      "resets":    watchdog_ns = 2500.0e3;
       "latency":   watchdog_ns = 400.0e3;
       "workload":  watchdog_ns = 600.0e3;
       "model_cases": watchdog_ns = 400.0e3;
