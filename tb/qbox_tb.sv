@@ -1267,6 +1267,19 @@ module qbox_tb;
     tx_ppm[1] = -41;
     check_outputs("cases: crossing held 8 ticks");
     check_counters(4'b0101, 8'b0011_0000, "cases: crossing held 8 ticks");
+
+    // Copy 10 ticks after its first copy, with the chip idle between: the
+    // scrub has cleared the expired entries in both tables, so the copy is
+    // looked up as new and crosses again. Unscrubbed, the three-bit age of
+    // the entry would read 2 ticks and the copy would be taken for a
+    // duplicate.
+    t = $realtime + 200.0;
+    frame = make_frame(1, 64);
+    play(0, frame, t);
+    play(1, copy_frame(frame), t + 10.0 * tick);
+    wait_quiet();
+    check_outputs("cases: copy after 10 ticks");
+    check_counters(4'b0011, 8'b0001_1000, "cases: copy after 10 ticks");
     spi_write(REG_AGE_TICK, 32'd160);
     note_age_tick(spi_commit_time, 160);
   endtask
