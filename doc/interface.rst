@@ -271,7 +271,9 @@ behaves as follows.
 
 The other ports, both tables and the registers are not affected. A port's
 requests to the duplicate tables and the counter events of its own units stop
-on the core clock edge at which the port enters reset (port_in_reset). When
+on the core clock edge at which the port enters reset (port_in_reset); a lookup
+that waits inside a table for its slot on that edge is dropped and never
+granted. When
 the reset ends, the port receives frames as given in section 5.1, and its
 egress starts empty.
 

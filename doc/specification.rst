@@ -223,7 +223,9 @@ has no stall. An operation two slots earlier has written before the read.
 Inserts are granted first, then lookups, then end and cancel requests, then
 scrub, with the two sides alternating inside each class. Each source holds one
 request at a time and issues at most one per frame, so no class waits more
-than five slots. At most four lookups and inserts and two end or cancel
+than five slots. A source holds its lookup request until the answer; a lookup
+whose request falls before its grant, because its port entered reset, is
+dropped and never granted. At most four lookups and inserts and two end or cancel
 requests reach a table in one minimum frame time (84 byte times, 80.6 core
 cycles), against 40 slots. At least 34 of every 40 slots are therefore left
 to the scrub.

@@ -89,6 +89,7 @@ cd8e8c1, added cases, exclusions   1652/1672, 98.80%   685/696, 98.42%     36.8 
 ccf5119, added cases, exclusions   1660/1680, 98.81%   685/696, 98.42%     35.5       27/30, 16/20
 d1ef5e3, one more model case       1660/1680, 98.81%   685/696, 98.42%     35.6       27/30, 17/20
 8b91ae0, runts and stale hold      1660/1680, 98.81%   685/696, 98.42%     28.1       27/30, 17/20
+6aefd3b, waiting lookup reset      1660/1680, 98.81%   685/696, 98.42%     30.5       26/30, 17/20
 =================================  ==================  ==================  =========  ============
 
 The bench time of the first run comes from a bench run alone on a copy of
@@ -109,6 +110,16 @@ cases run, with the port reset mask in the RTL. It is the function group of
 CI on a clean clone of 8b91ae0, on another machine than the rows before, so
 its bench time is not comparable with theirs. The six survivors are those of
 d1ef5e3.
+
+The row of 6aefd3b adds "reset while a lookup waits" to the resets run (48
+trials, each ended by a chip reset; the run's simulated time rises from 0.78
+to 1.75 ms) and "copy after 10 ticks" to the cases run, with the table's
+withdrawn-lookup drop of cc9a777 in the RTL. It is one run of the function
+group (`make function`) on that tree, beside a flow run at 12 threads, so its
+bench time reads high against the twelve runs' 26 s measured alone on a
+development build. The edit of the lookup choice line moved one draw of the
+all-modules sample, which now survives (see the mutant record), so seven
+survivors stand.
 
 5. Still uncovered
 ------------------

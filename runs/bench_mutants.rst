@@ -74,3 +74,20 @@ standby_after_first_dropped binds a standby in descriptor 2 of egress 1 to a
 first copy that its source then cuts while it is queued, and lets a later
 first copy take that descriptor and end good. With slot_bound stuck, the
 standby was discarded and port 1 never sent it.
+
+On 6aefd3b the all-modules draw gives 26 of 30 (the bar is 26). The edit of
+the table's lookup choice in cc9a777 changed the text of the line
+``choose_lookup = pick(lookup_waiting, prefer_lookup_q);``, and the draw
+that comes from it is now mutant 2: a constant bit inverted in the logic of
+choose_scrub, which the mutated netlist shows as the scrub being chosen as
+well whenever a lookup waits and no insert does. The lookup still takes the
+slot; the only change is that the scrub pointer advances one set beside it,
+so that set is passed over in that sweep. An output differs only if an
+expired entry were passed over in every sweep for two ticks, until its
+three-bit age wraps and it reads live again, which needs waiting lookups in
+the request slots at which the pointer reaches that set, sweep after sweep.
+No bench input was found that does so, and the mutant survives. The cases
+run gained "copy after 10 ticks", which checks the scrub against the age
+wrap (a frame's copy 10 ticks after its first copy must cross again); a
+development copy of the table whose scrub runs only while a side-0 lookup
+alone waits fails it, but mutant 2 does not.

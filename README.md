@@ -17,7 +17,7 @@ run r26, the newest clean run and the first of the current RTL: `make signoff FL
 (runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r26_run.rst). r23
 (cc92ac7, runs/r23_run.rst) is the last clean run of the RTL before the mends of e4792dd and 8b91ae0 (see Status),
 and r24 (52f34ed) repeated it stage for stage. Figures from the project's own scripts say so. Release 1.0 is the
-older r14c database (doc/release.rst), which neither replaces, since none is signed off. The chip is one flat level,
+older r14c database (release 1.0 note), which neither replaces, since none is signed off. The chip is one flat level,
 so its flat timing is the sign-off's own timing of that level.
 
 | Target | Limit | Measured (r26, 8b91ae0, unless named) | r23 (cc92ac7) | r14c (release 1.0) |
@@ -65,7 +65,7 @@ Closed:
   r22 +0.0314 ns; r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress SRAMs on the gate copy of their
   feeding registers and the hold ECO in the chain. r26 misses it at the fast corner (see Open).
 - Density: drc passes 3 of 3 on r26, the first clean run with the fourth fill (6190f9b, Metal3 gap fill kept
-  0.43 um from other Metal3, doc/integration.rst, section 8.1); r23 had missed M3Fil.h at 24.805% and 24.575% in
+  0.43 um from other Metal3, integration notes, section 8.1); r23 had missed M3Fil.h at 24.805% and 24.575% in
   the two windows that hold part of a PHY.
 - Output load: no cell output over its Liberty capacitance limit (r22: key_addr_q[3]/Q of the ring-0 table at
   301.6 fF against 300 fF). The ECO's design repair counted that net and left it; its placement estimate was
@@ -84,19 +84,23 @@ Closed:
 - PHY output load: no PHY pin over its Liberty's 200 fF (r14c: u_phy1/rx0_d_o[3] 216.6 fF).
 - Antenna: no net over the ratio (r23 sign-off).
 - Specification, interface and integration documents in doc/, with the design review table; the release note of
-  release 1.0 (doc/release.rst), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
+  release 1.0 (the release 1.0 note), built from r14c, whose release run ended with SIGNOFF FAIL (not signed off).
 - Murphi models of the forwarding messages and the table pipeline (`make model`, 16 runs, runs/model.rst).
-- Three RTL faults mended at e4792dd and 8b91ae0, each with a test that fails on the RTL before it and passes on it: a tagged
+- Four RTL faults mended at e4792dd, 8b91ae0 and cc9a777, each with a test that fails on the RTL before it and passes on it: a tagged
   frame of 17 to 19 bytes (it ends before byte 19) is passed and not crossed (bench run cases, "tagged runts", all
   four ports, with and without an FCS); a crossing held 8 or 9 ticks behind own frames is dropped as stale, since
   the stale flag is held once set (cases, "crossing held 8 ticks", with its ring closed); every input that the
   tables and the counters take from a port is masked by port_in_reset, so a port's asynchronous clear no longer
   reaches them on an untimed path (`make late-clear`, an own simulation of the bench's resets run with
-  every port's clear held past the next core edge: 115 resets held, 18,292 edges checked, 5 of them with the port
+  every port's clear held past the next core edge: 163 resets held, 38,737 edges checked, 53 of them with the port
   active; it fails on the RTL before e4792dd on lk_req, ec_req and rx_frame). The keys are not masked, because
-  they come from registers without reset (8b91ae0).
+  they come from registers without reset (8b91ae0). A lookup that waits inside a table for its slot when its port
+  enters reset is dropped and never granted (cc9a777; before it, it was granted with the masked set 0 and left a
+  PENDING way in set 0): bench run resets, "reset while a lookup waits", four groups of 12 trials on both tables
+  and both sides, by soft_reset, port_en at 0 and lane sync loss, fails on the RTL before cc9a777 (2, 9, 6 and 5
+  trials with errors) and passes on it.
 - RTL of all units; self-checking chip testbench with twelve runs. Coverage 98.8% of lines and 98.4% of branches,
-  mutants 27 of 30 and 17 of 20 (on e4792dd: 1660 of 1680 lines, 685 of 696 branches, the same six survivors), both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
+  mutants 26 of 30 and 17 of 20 (on 6aefd3b: 1660 of 1680 lines, 685 of 696 branches, seven survivors), both in CI (runs/bench_coverage.rst, runs/bench_mutants.rst).
 - Clock trees: trunk and H-tree to quadrant taps, cloned egress clock gates with their own trees, the tree builder
   below the taps; insertion 1.971 ns against 3.0 ns.
 - Routing on Metal2 to Metal5 with the router ending at no violation (r23: 12 iterations, two antenna rounds, and
@@ -135,9 +139,9 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 - Known weaknesses, found by review, by the models or by probes, and not changed: an INSERTED way is never replaced
   before it expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a
   partner copy's lap only for round trips up to 2.5 ticks (design review M3); two crossings that reach an egress in
-  reset in the same cycle count one drop; the chip bench tests the built DESC_DEPTH (4) only; six mutants survive
+  reset in the same cycle count one drop; the chip bench tests the built DESC_DEPTH (4) only; seven mutants survive
   (runs/bench_mutants.rst); between a test-mode shift and the following reset the bench does not judge the
-  transmit outputs, which carry scan state (doc/interface.rst, section 2.3); two root buffers of the transmit trees
+  transmit outputs, which carry scan state (interface specification, section 2.3); two root buffers of the transmit trees
   (clkbuf_0 of g_port[0] and g_port[2]) drive no load once tx_clk_i moves to a leaf. In the current floorplan (PHYs
   at y 1171.8 um) the longest lane is 646.1 um, and after placement 12 nets with no buffer still join cells on both
   sides of a PHY. The egress gate copy u_gate_copy8 of port 3 serves registers 250 um apart (slot_stamp and
@@ -145,11 +149,9 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
   0.434 ns (r20, slow), against 0.1 ns or less on most copies.
 - Weaknesses of the port reset mask and its check: the late-clear simulation delays a port's whole clear by one
   core cycle, the extreme, and never in part, and leaves the receive and transmit resets on time; it covers only
-  the port resets of the bench's resets run (none with port_en at 0, the gated-clock case), and on those only
+  the port resets of the bench's resets run (12 of them with port_en at 0, the gated-clock case, all on port 3), and on those only
   lk_req, ec_req and rx_frame were active on the edge after a late clear, so the masks of the crossing starts,
-  admissions and the other events were checked only as held at 0 in reset. By reasoning, not tested: a lookup
-  that already waits inside a table when its port enters reset is still granted, with set 0 from the mask and the
-  frame's key, and may leave a PENDING way in set 0 until it expires.
+  admissions and the other events were checked only as held at 0 in reset.
 
 ## Building and testing
 
