@@ -76,9 +76,9 @@ proc eco_report { tag } {
       report_checks -path_delay $delay -scenes $corner -format slack_only
     }
   }
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_tns -digits 4
   puts "eco: $tag: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco eco-steps finish gds
+.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco eco-steps eco-setup finish gds
 
 # Setup repair on the legal placement; CI leaves it out (PLACE_REPAIR=0)
 PLACE_REPAIR ?= 1
@@ -74,8 +74,10 @@ route: cts
 ECO_STAMP   := $(FLOW_RESULTS)/5_4_eco.done
 ECO_CORNERS := slow typ fast
 ECO_KIND    ?= full
+ECO_SETUP_MARGIN ?= 0.05
+FLOW_LOGS   := $(FLOW_WORK)/logs/ihp-sg13g2/qbox_chip/base
 ECO_ORFS     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(ECO_CORNERS)" \
-                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.1 QBOX_ECO_SETUP_MARGIN=0.05 \
+                 QBOX_ECO_KIND=$(ECO_KIND) QBOX_ECO_HOLD_MARGIN=0.1 QBOX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
                  QBOX_ECO_DESIGN_MARGIN=10
 
 # A second pass of the hold kind follows. On r26 the func step's hold repair
@@ -86,8 +88,38 @@ ECO_ORFS     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS="$(ECO_CORN
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
 	  $(MAKE) --no-print-directory eco-steps && \
-	  $(MAKE) --no-print-directory eco-steps ECO_KIND=hold ECO_PASS=_hold && touch $(ECO_STAMP); \
+	  $(MAKE) --no-print-directory eco-steps ECO_KIND=hold ECO_PASS=_hold && \
+	  $(MAKE) --no-print-directory eco-setup && touch $(ECO_STAMP); \
 	fi
+
+# Setup passes of the full kind follow while the func step's own extraction
+# of the routed database (the last 'worst slack max' of its log) reads setup
+# below zero, at most two. On r27 the first pass's setup repair reached
+# +0.034 ns by its estimate and read -0.07 ns once routed; after the hold
+# pass the sign-off read -0.0527 ns at the slow corner (one endpoint, in the
+# port 3 egress). A setup pass with the 0.05 ns margin on a copy of r27's
+# database (r27s) reached +0.052 ns by its estimate and read -0.03 ns once
+# routed. The estimate of the repaired nets runs 0.08 to 0.10 ns ahead of
+# their routed timing, so these passes repair to a margin of 0.2 ns.
+ECO_SETUP_PASSES := 1 2
+ECO_LATE_MARGIN  := 0.2
+eco-setup:
+	@log=$(FLOW_LOGS)/5_4_eco_func_hold.log; \
+	for pass in $(ECO_SETUP_PASSES) end; do \
+	  wns=$$(sed -n 's/^worst slack max //p' $$log | tail -n 1); \
+	  if ! awk -v w="$$wns" 'BEGIN { exit !(w ~ /^-?[0-9]+\.[0-9]+$$/) }'; then \
+	    echo "eco-setup: no worst setup slack read in $$log"; exit 1; \
+	  fi; \
+	  if awk -v w="$$wns" 'BEGIN { exit !(w >= 0) }'; then \
+	    echo "eco-setup: func setup $$wns ns after $$(basename $$log); no further pass"; exit 0; \
+	  fi; \
+	  if [ $$pass = end ]; then \
+	    echo "eco-setup: func setup still $$wns ns after $$(basename $$log); the sign-off judges it"; exit 0; \
+	  fi; \
+	  echo "eco-setup: func setup $$wns ns after $$(basename $$log); setup pass $$pass"; \
+	  $(MAKE) --no-print-directory eco-steps ECO_KIND=full ECO_PASS=_setup$$pass ECO_SETUP_MARGIN=$(ECO_LATE_MARGIN) || exit 1; \
+	  log=$(FLOW_LOGS)/5_4_eco_func_setup$$pass.log; \
+	done
 
 # The full kind first removes the rebuffer chain links that leave no net over
 # QBOX_CHAIN_SPAN_UM (flow/eco.tcl, step chains), then the repairs follow.
