@@ -144,8 +144,8 @@ ingress receives the same verdict as x_done and x_ok.
 
 A crossing is admitted by an egress when its free blocks cover
 ceil((LSDU + 18) / 128) blocks plus the own reserve, and a cross descriptor is
-free (section 4). A crossing whose LSDU + 18 is below 20 or above 1528 bytes
-is refused and counted as cross_dropped. adm_ok pulses exactly ADM_LAT cycles
+free (section 4). A crossing whose LSDU + 18 is above 1528 bytes is refused
+and counted as cross_dropped. adm_ok pulses exactly ADM_LAT cycles
 after the crossing's first word is at the egress inputs. The first transmit
 word of an admitted crossing is held until ins_done. With ins_ok = 0 the frame
 is dropped, its blocks are freed, and it is counted as cross_dropped.
