@@ -237,6 +237,10 @@ if { $mode eq "func" } {
   # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
   # is applied here at the slow one, whose slews are the larger
   ::clock_slew_buffers 0.15 eco
+  # Input pads whose p2c pin is over the sg13g2_io Liberty's 1.2 ns less
+  # the design margin (flow/pad_drive.tcl)
+  source $::env(PROJECT_DIR)/flow/pad_drive.tcl
+  ::pad_drive_buffers [expr {1.2 * (100 - $::env(QBOX_ECO_DESIGN_MARGIN)) / 100.0}] eco
 }
 estimate_parasitics -placement
 eco_read_spef $mode

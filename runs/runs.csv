@@ -28,3 +28,6 @@ r24,full,6_final (sealed),2520,0.132,0.00,0.056,0,2,,2065680,57.4,80707,"make si
 r25,tree,4_cts,2520,-0.02,,0.10,,,,,,,"make signoff on a clean clone of e4792dd (the first RTL mends: tagged runts, held stale flag, port reset mask with the keys), stopped after 36 min at the start of global route because 8b91ae0 took the keys out of the mask: placed -0.03 ns (TNS -0.34; r23 -0.07, TNS -1.75), tree -0.02 ns setup and +0.10 ns hold in the func mode (r23 -0.07, +0.10); a measure of the masks' cost, not of the current RTL"
 r26,full,6_final (sealed),2520,0.067,0.00,-0.035,0,0,,2065402,57.4,80876,"make signoff on a clean clone of 8b91ae0 (the RTL mends: tagged runts, stale flag held, port reset mask without the keys; flow of cc92ac7 with the fourth fill), no hand step, on a new 15-core machine: placed -0.05 (TNS -1.26); tree -0.00 (hold +0.10); global route -2.64 before, +0.01 after its repairs and 102 and 43 chain cells out, -0.09 after antennas (hold -0.16), no overflow; router 0 violations; ECO shift 23 hold buffers, func 5 clock-slew, 15 design, 3 setup and 10 hold buffers, 3 drivers sized up, +0.07 ns and hold -0.02 ns by its own extraction; sealed GDS in 2 h 50 min; sign-off SIGNOFF FAIL, 22 passed: slack failed on hold at the fast corner (func -0.0068 ns, 3 endpoints, write_key_q into a ring-1 key SRAM; shift -0.0352 ns, 4 endpoints, u_tx shift chain), setup met (+0.0674 ns func slow); drc 3 of 3 with the fourth fill, lvs 25 of 25; open only on the 'tool:' rows otherwise; all seven own checks pass; pads-open 24/5/6 at 377.4 mW, ir 0.844%; see runs/r26_run.rst"
 r26h,eco (trial),6_final,2520,0.067,0.00,0.065,0,,,,,,"not a clean run: a second ECO pass of the hold kind (make eco-steps ECO_KIND=hold) on a copy of r26's routed database, then the fill cells and finish by ORFS do- targets (the copy's make gds had restarted from detailed placement and was stopped); shift 3 hold buffers, func 2 clock-slew and 6 hold buffers; the sign-off's slack alone: 39 of 39, setup +0.0674 ns, hold +0.0646 ns (r26 -0.0352); GDS not sealed, no other check; the pass is in the chain since a0434d4; see runs/r26_run.rst"
+r27,full,6_final (sealed),2520,-0.053,-0.05,0.051,0,0,,2062980,57.3,80844,"make signoff on a clean clone of cc9a777 (the fourth RTL mend: a waiting lookup is dropped when its port enters reset; flow of a0434d4 with the second ECO pass of the hold kind), no hand step: placed -0.07 (TNS -0.81); global route -1.82 before, +0.03 after its repairs and 65 and 18 chain cells out, -0.31 after antennas (hold -0.16), no overflow; router 0 violations; ECO first pass shift 7 hold buffers, func 7 clock-slew, 17 design, 2 setup and 4 hold buffers, 4 drivers and 6 cells sized up, -0.07 ns by its own extraction; hold pass setup -0.05 ns, hold +0.10 ns; sealed GDS in 3 h 31 min; sign-off SIGNOFF FAIL, 22 passed: slack failed on setup (func slow -0.0527 ns, 1 endpoint, port 3 egress slot_queued[3] to cross_reserve[9]) and on the two pending hold rows, under which nothing failed; hold met (+0.0510 ns shift fast, +0.1012 ns func fast); drc 3 of 3, lvs 25 of 25; electrical 17 pins at the slow corner, the 17th a design miss (u_pad_test_mode/p2c 1.279 ns against 1.2 ns); all seven own checks pass; pads-open 24/5/6 at 378.6 mW; see runs/r27_run.rst"
+r27s,eco (trial),5_2_route,2520,-0.03,-0.05,0.10,0,0,,,,,"not a clean run: a third ECO pass of the full kind with the 0.05 ns setup margin (make eco-steps ECO_KIND=full, 8 threads) on a copy of r27's routed database after its hold pass; setup repair +0.052 ns by its estimate, -0.03 ns once routed by the ECO's own extraction, hold +0.10 ns; not finished or signed off; see runs/r27_run.rst"
+r27v,eco (trial),5_2_route,2520,0.1695,0.00,0.1012,0,0,,,,,"not a clean run: make eco-setup of ff93058 (12 threads) on a copy of r27's routed database after its hold pass: one pass of the full kind with the 0.2 ns setup margin, 15 cells sized up, 2 setup, 1 design and 1 hold buffer; +0.178 ns by the repair's estimate, +0.1695 ns once routed by the ECO's own extraction, func hold +0.1012 ns, shift hold +0.0958 ns; eco-setup stopped after one pass; not finished or signed off; see runs/r27_run.rst"

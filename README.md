@@ -7,64 +7,74 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r26](runs/r26_route.png)
+![Sealed GDS of qbox_chip, run r27](runs/r27_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the figure of
-run r26, the newest clean run and the first of the current RTL: `make signoff FLOW_CORES=12` on a clean clone of
-8b91ae0 with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
-(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r26_run.rst). r23
-(cc92ac7, runs/r23_run.rst) is the last clean run of the RTL before the mends of e4792dd and 8b91ae0 (see Status),
-and r24 (52f34ed) repeated it stage for stage. Figures from the project's own scripts say so. Release 1.0 is the
-older r14c database (release 1.0 note), which neither replaces, since none is signed off. The chip is one flat level,
-so its flat timing is the sign-off's own timing of that level.
+run r27, the newest clean run and the first of the current RTL: `make signoff FLOW_CORES=12` on a clean clone of
+cc9a777 with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
+(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r27_run.rst). r23
+(cc92ac7, runs/r23_run.rst) is the last clean run of the RTL before the mends of e4792dd, 8b91ae0 and cc9a777 (see
+Status), and r24 (52f34ed) repeated it stage for stage. Figures from the project's own scripts say so. Release 1.0
+is the older r14c database (release 1.0 note), which neither replaces, since none is signed off. The chip is one
+flat level, so its flat timing is the sign-off's own timing of that level.
 
-| Target | Limit | Measured (r26, 8b91ae0, unless named) | r23 (cc92ac7) | r14c (release 1.0) |
+| Target | Limit | Measured (r27, cc9a777, unless named) | r23 (cc92ac7) | r14c (release 1.0) |
 |---|---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.0674 ns in the func mode at the slow corner (egress 1 pending_taken[0] to free_map[22]); met; shift mode +1.5153 ns; typical (+2.2094 ns) and fast (+3.0079 ns) corners met | +0.1319 ns | +0.079 ns |
-| Setup at placement | within about 5% of 8.333 ns | -0.05 ns (TNS -1.26 ns) | -0.07 ns | -0.04 ns (r10) |
-| Hold, slow, typical and fast corners, func | >= 0 | +0.1883, +0.0540 and **-0.0068 ns**; not met at the fast corner (3 endpoints, write_key_q into a ring-1 key SRAM) | +0.0562 ns at fast | -0.0018 ns at fast |
-| Hold, shift mode | >= 0 | +0.1671, +0.0366 and **-0.0352 ns**; not met at the fast corner (4 endpoints, the port 3 transmit shift chain) | +0.0562 ns at fast | -0.0018 ns at fast |
-| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.970 ns (own check, OpenRCX, slow); register skew 0.700 ns | 1.971 ns | 1.971 ns |
-| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | not run on r26 (the sign-off's clocks check passed, clock slew 100.8 ps) | 139.4 ps slow | 287.1 ps slow |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | **-0.0527 ns** in the func mode at the slow corner (1 of 33,099 endpoints, egress 3 slot_queued[3] to cross_reserve[9]); not met; shift mode +0.6878 ns; typical (+2.3951 ns) and fast (+3.1315 ns) corners met. A setup pass on a copy of r27's database read +0.1695 ns by the ECO's own extraction (trial r27v, not signed off) | +0.1319 ns | +0.079 ns |
+| Setup at placement | within about 5% of 8.333 ns | -0.07 ns (TNS -0.81 ns) | -0.07 ns | -0.04 ns (r10) |
+| Hold, slow, typical and fast corners, func | >= 0 | +0.2189, +0.1507 and +0.1012 ns; met | +0.0562 ns at fast | -0.0018 ns at fast |
+| Hold, shift mode | >= 0 | +0.1943, +0.1272 and +0.0510 ns; met | +0.0562 ns at fast | -0.0018 ns at fast |
+| Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.963 ns (own check, OpenRCX, slow); register skew 0.702 ns | 1.971 ns | 1.971 ns |
+| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | not run on r27 (the sign-off's clocks check passed, clock slew 85.954 ps at the typical corner) | 139.4 ps slow | 287.1 ps slow |
 | Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | 11 | 11 |
 | Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | 100 | 100 |
-| Starting utilization | 53% | 53.0% after placement (r08); 57.4% final (own check) | 57.4% | 57.0% final |
-| Static IR drop, core rails | <= 3% | 0.844% (10.13 mV) on the worse rail, at 377.4 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.825% | 0.79%, 370.0 mW |
+| Starting utilization | 53% | 53.0% after placement (r08); 57.3% final (own check) | 57.4% | 57.0% final |
+| Static IR drop, core rails | <= 3% | 0.832% (9.99 mV) on VDD, the worse rail, at 378.6 mW (the sign-off's power and ir on the copy with the analog supply pad pins open, `make signoff-pads-open`) | 0.825% | 0.79%, 370.0 mW |
 | Static IR drop, PHY analog rails, pad to macro pin | <= 2%, straps within DC EM limits | 8.85 mV avss, 6.16 mV avdd, current density 0.469 of the limit, and no TopMetal2 short (own check) | the same | 9.56 mV, 0.33 |
 | Die area (locked goal at the RTL freeze outline) | <= 10,497,600 um2 | 10,497,600 um2 (3240 x 3240 um) | the same | the same |
-| Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,876 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 | 80,707 |
+| Size, logic cells (the locked ceiling is 162,000, twice the corrected planned size) | the specification's estimate of about 31,000 cells, corrected to about 81,000 at the first synthesis | 80,844 logic cells without ABC buffers (sign-off), 16,157 flops, at DESC_DEPTH 4, the smallest accepted depth | 80,707 | 80,707 |
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. r26, `make signoff FLOW_CORES=12` on a clean clone
-of 8b91ae0 with no hand step, the first layout of the current RTL, ended with **SIGNOFF FAIL** (22 passed; failed:
-slack; open: gatesim, routing, power, ir, parasitics and electrical, each only on its 'tool:' row; runs/r26_run.rst,
-runs/r26_signoff_excerpt.txt). slack failed on hold at the fast corner alone: -0.0068 ns in the func mode (3
-endpoints, write_key_q into a ring-1 key SRAM) and -0.0352 ns in the shift mode (4 endpoints, the port 3 transmit
-shift chain), where the ECO's own extraction had read -0.02 and +0.09 ns. Setup is met in both modes at every corner
-(+0.0674 ns func slow). drc passed 3 of 3 with the fourth fill, the first clean run without a density item, and lvs
-25 of 25. All seven own checks and the pads-open run passed.
+The design is **not signed off**. No run has given SIGNOFF PASS. r27, `make signoff FLOW_CORES=12` on a clean clone
+of cc9a777 with no hand step, the first layout of the current RTL, ended with **SIGNOFF FAIL** (22 passed; failed:
+slack; open: gatesim, routing, power, ir, parasitics and electrical; runs/r27_run.rst,
+runs/r27_signoff_excerpt.txt). slack failed on setup in the func mode at the slow corner, -0.0527 ns on one
+endpoint (port 3 egress, slot_queued[3] to cross_reserve[9]), and on the two pending hold rows of r26, under which
+nothing failed any more: hold is met in both modes at every corner (+0.0510 ns shift fast, +0.1012 ns func fast),
+with the second ECO pass of the hold kind in the chain. drc passed 3 of 3 and lvs 25 of 25. gatesim, routing,
+power, ir and parasitics are open only on their 'tool:' rows; electrical is open on its slew rows, which at the
+slow corner hold, beside the 16 lane pins of the 'tool:' reason, one design miss (u_pad_test_mode/p2c, see Open).
+All seven own checks and the pads-open run passed.
+
+Since ff93058 the ECO chain ends with setup passes (flow/flow.mk, target eco-setup): on a copy of r27's routed
+database one such pass, with a 0.2 ns margin, read setup +0.1695 ns and hold +0.1012 ns (func) and +0.0958 ns
+(shift) by the ECO's own extraction (trial r27v, runs/r27_run.rst, section 4). Run r28, a clean run of ff93058, is
+the clean run with that pass; its figures are not in this README.
 
 r24 (52f34ed), the last clean run of the RTL before the mends, ended with SIGNOFF OPEN, open only on its pending rows
 (the 'tool:' rows and the density row that it still carried), with setup +0.1319 ns and hold +0.0562 ns
 (runs/r24_run.rst; its stage results are r23's). The RTL was frozen at ccf5119. Two changes followed: 0d5daed removes
-the analog supply pads' logic ports, and e4792dd and 8b91ae0 mend three faults (below). The die outline is 3240 x
-3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
+the analog supply pads' logic ports, and e4792dd, 8b91ae0 and cc9a777 mend four faults (below). The die outline is
+3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
 - `make signoff` from a clean checkout reaches the sealed GDS, the whole sign-off with `--record`, the pads-open run
-  and the own checks with no hand step (r23, cc92ac7, 4 h 55 min to the sealed GDS at 12 threads; r22, r21 and r20
-  likewise).
-- Setup in both modes at every corner (r26: +0.0674 ns func slow; r23 +0.1319 ns; r22 +0.0676 ns; r21 -0.1667 ns), after
-  the rebuffer chain links are taken out at global route (3e3b777: the stage ends at -0.04 ns against r22's -0.29 ns)
-  and the design and setup repair in the ECO's func step (ccd9702).
-- Hold in both modes at every corner on r21 to r24, the clean runs of the RTL before the mends (r23: worst +0.0562 ns;
-  r22 +0.0314 ns; r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress SRAMs on the gate copy of their
-  feeding registers and the hold ECO in the chain. r26 misses it at the fast corner (see Open).
-- Density: drc passes 3 of 3 on r26, the first clean run with the fourth fill (6190f9b, Metal3 gap fill kept
+  and the own checks with no hand step (r27, cc9a777, 3 h 31 min to the sealed GDS at 12 threads; r26, r23, r22,
+  r21 and r20 likewise).
+- Setup in both modes at every corner on r26 (+0.0674 ns func slow), r23 (+0.1319 ns) and r22 (+0.0676 ns; r21
+  -0.1667 ns), after the rebuffer chain links are taken out at global route (3e3b777: the stage ends at -0.04 ns
+  against r22's -0.29 ns) and the design and setup repair in the ECO's func step (ccd9702). r27 misses it by
+  0.0527 ns (see Open).
+- Hold in both modes at every corner on r27 (worst +0.0510 ns, shift fast; +0.1012 ns func fast), the first clean
+  run with the second ECO pass of the hold kind (a0434d4), and on r21 to r24, the clean runs of the RTL before the
+  mends (r23: worst +0.0562 ns; r22 +0.0314 ns; r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress
+  SRAMs on the gate copy of their feeding registers and the hold ECO in the chain. r26, without the second pass,
+  missed it at the fast corner (-0.0068 ns func, -0.0352 ns shift).
+- Density: drc passes 3 of 3 on r27 and on r26, the first clean run with the fourth fill (6190f9b, Metal3 gap fill kept
   0.43 um from other Metal3, integration notes, section 8.1); r23 had missed M3Fil.h at 24.805% and 24.575% in
   the two windows that hold part of a PHY.
 - Output load: no cell output over its Liberty capacitance limit (r22: key_addr_q[3]/Q of the ring-0 table at
@@ -111,30 +121,35 @@ Closed:
   r23, each shown failing on a broken copy (runs/closure_checks.rst).
 - The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
   the placement check asks for, with its reason (runs/closure_checks.rst).
-- The final netlist's bench (24 items), power (377.4 mW) and core IR drop (0.844%), by the sign-off on a copy with
-  the analog supply pad pins open (`make signoff-pads-open`, r26; r23 378.1 mW and 0.825%); see the 'tool:' rows
+- The final netlist's bench (24 items), power (378.6 mW) and core IR drop (0.832%), by the sign-off on a copy with
+  the analog supply pad pins open (`make signoff-pads-open`, r27; r26 377.4 mW and 0.844%); see the 'tool:' rows
   below.
-- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r26.
+- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r27.
 
 Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 
-- Hold at the fast corner on r26, the layout of the current RTL: -0.0068 ns in the func mode (3 endpoints,
-  write_key_q into the ring-1 way-1 key SRAM's A_DIN) and -0.0352 ns in the shift mode (4 endpoints, the port 3
-  transmit shift chain into SCD), where the ECO's own extraction read -0.02 and +0.09 ns, so its 0.1 ns hold margin
-  does not cover the difference from the sign-off's extraction on the shift path. Both stand in signoff/pending
-  with their figures. A second ECO pass of the hold kind on a copy of r26's routed database (trial r26h: 3 hold
-  buffers in the shift step, 2 clock-slew and 6 hold buffers in the func step, then the finish stage) left the
-  sign-off's slack at 39 of 39, hold +0.0646 ns and setup +0.0674 ns (runs/r26_run.rst, section 4). The chain runs
-  that pass since a0434d4 (flow/flow.mk, target eco); no clean run has it yet, and the
-  trial ran the sign-off's slack alone.
-- 'tool:' rows, open in the same way on r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
+- Setup on r27, the layout of the current RTL: -0.0527 ns in the func mode at the slow corner, one endpoint (port 3
+  egress, slot_queued[3] to cross_reserve[9], 7.43 ns of logic with weak buffers on long nets). The ECO's setup
+  repair reached +0.034 ns by its own estimate and read -0.07 ns once routed; a pass with the same 0.05 ns margin on
+  a copy read -0.03 ns (trial r27s). Since ff93058 the chain ends with up to two setup passes with a 0.2 ns margin
+  while the ECO's own extraction reads setup below zero; one such pass on a copy of r27's database read +0.1695 ns
+  (trial r27v, runs/r27_run.rst, section 4). No clean run with it has finished yet.
+- The test-mode pad's core-side pin on r27: u_pad_test_mode/p2c reads 1.279 ns of slew at the slow corner in both
+  modes, against the sg13g2_io Liberty's default_max_transition of 1.2 ns, a design miss (r26 and r24 were within
+  the limit). It drives phy_hold, constant under both modes' case analysis, whose two upper tree buffers lie 1.5
+  and 1.9 mm from the pad. The sign-off's electrical slew rows at the slow corner count it among 17 pins, and their
+  'tool:' pending rows, written for the 16 lane pins, cover the whole item, so the check shows it only as open.
+  flow/pad_drive.tcl, called in the ECO's func step, buffers the p2c pin of every input pad over 1.2 ns less the
+  design margin; on the trial copy r27v the pin then read 0.1989 ns by the ECO's own extraction, setup and hold
+  unchanged (runs/r27_run.rst, section 5). No clean run has it yet; r28 (ff93058) does not.
+- 'tool:' rows, open in the same way on r27, r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
-  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r26); routing's
+  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r27); routing's
   top_layer counts the signal ports on the bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on
-  r26); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
-  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r26).
+  r27); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
+  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r27).
 - Release 1.0 (r14c): its release run ended with SIGNOFF FAIL on its rows (runs/r14c_release_excerpt.txt); no
-  release is built from r20 to r26. With the capacitance row removed, every check of r23 that did not pass stands
+  release is built from r20 to r27. With the capacitance row removed, every check of r23 that did not pass stands
   on a pending row, so a release run, which allows nothing open, would not pass either.
 - Known weaknesses, found by review, by the models or by probes, and not changed: an INSERTED way is never replaced
   before it expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a
@@ -181,7 +196,9 @@ beside run r24; and on a clean clone of 8b91ae0 (the RTL mends and the late-clea
 minutes (function group 5.1, late clear 1.2, placement 9.9, early run 2.2, scan shift 1.8), at 3
 flow threads beside run r26 on a new 15-core machine; and on a clean clone of 59ec594 (the r26 records and the
 second hold pass in the flow) in 19 minutes (function group 3.7, late clear 0.9, placement 9.7, early run 1.9, scan
-shift 1.5) at 8 flow threads with the machine to itself.
+shift 1.5) at 8 flow threads with the machine to itself; and on a clean clone of 2510d5f (the fourth RTL mend and
+its bench case), 8 of 8 steps in about 21 minutes (function group 5.6, placement 10.5) at 4 flow threads beside
+run r27.
 
 Other targets:
 
@@ -189,7 +206,7 @@ Other targets:
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
-| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish`, followed by a second pass of the hold kind |
+| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish`, followed by a second pass of the hold kind and then, while the func step's own extraction reads setup below zero, up to two passes of the full kind with a 0.2 ns setup margin (`make eco-setup`); the func step also buffers the core-side pin of each input pad over its slew limit (flow/pad_drive.tcl) |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
 | `make handoff` | hand-off set in build/handoff: sealed GDS, DEF, LEF abstract, Liberty models of both modes at three corners, netlists, SPEF per corner, one SDC per mode, PHY views, pad-to-lead list with its check, SHA-256 manifest, read-back (`make handoff-files FLOW_RESULTS=...` on an existing result) |
 | `make signoff-pads-open` | the sign-off's gatesim, power and ir on a copy of the final database with the analog supply pad pins open (scripts/open_analog_pads.tcl) |
