@@ -139,7 +139,7 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
   the limit). It drives phy_hold, constant under both modes' case analysis, whose two upper tree buffers lie 1.5
   and 1.9 mm from the pad. The sign-off's electrical slew rows at the slow corner count it among 17 pins, and their
   'tool:' pending rows, written for the 16 lane pins, cover the whole item, so the check shows it only as open.
-  flow/pad_drive.tcl, called in the ECO's func step, buffers the p2c pin of every input pad over 1.2 ns less the
+  flow/pad_drive.tcl (e8ed268), called in the ECO's func step, buffers the p2c pin of every input pad over 1.2 ns less the
   design margin; on the trial copy r27v the pin then read 0.1989 ns by the ECO's own extraction, setup and hold
   unchanged (runs/r27_run.rst, section 5). No clean run has it yet; r28 (ff93058) does not.
 - 'tool:' rows, open in the same way on r27, r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
