@@ -31,3 +31,4 @@ r26h,eco (trial),6_final,2520,0.067,0.00,0.065,0,,,,,,"not a clean run: a second
 r27,full,6_final (sealed),2520,-0.053,-0.05,0.051,0,0,,2062980,57.3,80844,"make signoff on a clean clone of cc9a777 (the fourth RTL mend: a waiting lookup is dropped when its port enters reset; flow of a0434d4 with the second ECO pass of the hold kind), no hand step: placed -0.07 (TNS -0.81); global route -1.82 before, +0.03 after its repairs and 65 and 18 chain cells out, -0.31 after antennas (hold -0.16), no overflow; router 0 violations; ECO first pass shift 7 hold buffers, func 7 clock-slew, 17 design, 2 setup and 4 hold buffers, 4 drivers and 6 cells sized up, -0.07 ns by its own extraction; hold pass setup -0.05 ns, hold +0.10 ns; sealed GDS in 3 h 31 min; sign-off SIGNOFF FAIL, 22 passed: slack failed on setup (func slow -0.0527 ns, 1 endpoint, port 3 egress slot_queued[3] to cross_reserve[9]) and on the two pending hold rows, under which nothing failed; hold met (+0.0510 ns shift fast, +0.1012 ns func fast); drc 3 of 3, lvs 25 of 25; electrical 17 pins at the slow corner, the 17th a design miss (u_pad_test_mode/p2c 1.279 ns against 1.2 ns); all seven own checks pass; pads-open 24/5/6 at 378.6 mW; see runs/r27_run.rst"
 r27s,eco (trial),5_2_route,2520,-0.03,-0.05,0.10,0,0,,,,,"not a clean run: a third ECO pass of the full kind with the 0.05 ns setup margin (make eco-steps ECO_KIND=full, 8 threads) on a copy of r27's routed database after its hold pass; setup repair +0.052 ns by its estimate, -0.03 ns once routed by the ECO's own extraction, hold +0.10 ns; not finished or signed off; see runs/r27_run.rst"
 r27v,eco (trial),5_2_route,2520,0.1695,0.00,0.1012,0,0,,,,,"not a clean run: make eco-setup of ff93058 (12 threads) on a copy of r27's routed database after its hold pass: one pass of the full kind with the 0.2 ns setup margin, 15 cells sized up, 2 setup, 1 design and 1 hold buffer; +0.178 ns by the repair's estimate, +0.1695 ns once routed by the ECO's own extraction, func hold +0.1012 ns, shift hold +0.0958 ns; eco-setup stopped after one pass; not finished or signed off; see runs/r27_run.rst"
+r28,full,6_final (sealed),2520,0.1695,0.00,0.0738,0,0,,2063240,57.3,80844,"make signoff on a clean clone of ff93058 (the RTL of cc9a777; r27's flow with the setup passes of eco-setup and without the two pending hold rows), no hand step: every stage up to the ECO's hold pass with r27's figures; eco-setup read -0.0527 ns and ran one pass with the 0.2 ns margin (15 cells sized up, 2 setup, 1 design and 1 hold buffer), +0.1695 ns and hold +0.1012 ns by the ECO's own extraction; sealed GDS in 3 h 50 min; sign-off SIGNOFF OPEN, 23 passed, open only on the 'tool:' rows: slack 39 of 39, setup +0.1695 ns (func slow), hold +0.0738 ns (shift fast); drc 3 of 3, lvs 25 of 25; electrical 17 pins at the slow corner, the 17th a design miss (u_pad_test_mode/p2c 1.279 ns against 1.2 ns) under the slew rows; all seven own checks pass; pads-open 24/5/6 at 378.6 mW; see runs/r28_run.rst"

@@ -7,27 +7,27 @@ decided by a two-way duplicate table of 256 sets for each ring. An SPI slave hol
 The chip is `qbox_chip`, one flat level in IHP SG13G2 at 120 MHz, with ten SRAMs, two PHY macros and 71 pads in an
 80-lead QFP, on a 3240 x 3240 um die.
 
-![Sealed GDS of qbox_chip, run r27](runs/r27_route.png)
+![Sealed GDS of qbox_chip, run r28](runs/r28_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the Lockyer-QBOX implementation specification (section Targets) with the figure of
-run r27, the newest clean run and the first of the current RTL: `make signoff FLOW_CORES=12` on a clean clone of
-cc9a777 with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
-(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r27_run.rst). r23
+run r28, the newest clean run of the current RTL: `make signoff FLOW_CORES=12` on a clean clone of ff93058 (the RTL
+of cc9a777) with an empty build folder, from synthesis to the sealed GDS, the whole sign-off with `--record`
+(runs/signoff.csv), `make signoff-pads-open` and the own checks, with no hand step (runs/r28_run.rst). r23
 (cc92ac7, runs/r23_run.rst) is the last clean run of the RTL before the mends of e4792dd, 8b91ae0 and cc9a777 (see
 Status), and r24 (52f34ed) repeated it stage for stage. Figures from the project's own scripts say so. Release 1.0
 is the older r14c database (release 1.0 note), which neither replaces, since none is signed off. The chip is one
 flat level, so its flat timing is the sign-off's own timing of that level.
 
-| Target | Limit | Measured (r27, cc9a777, unless named) | r23 (cc92ac7) | r14c (release 1.0) |
+| Target | Limit | Measured (r28, ff93058, unless named) | r23 (cc92ac7) | r14c (release 1.0) |
 |---|---|---|---|---|
-| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | **-0.0527 ns** in the func mode at the slow corner (1 of 33,099 endpoints, egress 3 slot_queued[3] to cross_reserve[9]); not met; shift mode +0.6878 ns; typical (+2.3951 ns) and fast (+3.1315 ns) corners met. A setup pass on a copy of r27's database read +0.1695 ns by the ECO's own extraction (trial r27v, not signed off) | +0.1319 ns | +0.079 ns |
+| Setup, slow corner, clk_core and the PHY clocks, 5% OCV, 250 ps uncertainty | WNS >= 0 | +0.1695 ns in the func mode at the slow corner (egress 3 slot_queued[3] to cross_reserve[9]); met; shift mode +0.6877 ns; typical (+2.3951 ns) and fast (+3.1315 ns) corners met. r27, the same layout before the setup pass, read -0.0527 ns on that path | +0.1319 ns | +0.079 ns |
 | Setup at placement | within about 5% of 8.333 ns | -0.07 ns (TNS -0.81 ns) | -0.07 ns | -0.04 ns (r10) |
 | Hold, slow, typical and fast corners, func | >= 0 | +0.2189, +0.1507 and +0.1012 ns; met | +0.0562 ns at fast | -0.0018 ns at fast |
-| Hold, shift mode | >= 0 | +0.1943, +0.1272 and +0.0510 ns; met | +0.0562 ns at fast | -0.0018 ns at fast |
+| Hold, shift mode | >= 0 | +0.1942, +0.1507 and +0.0738 ns; met (r27: +0.0510 ns at fast) | +0.0562 ns at fast | -0.0018 ns at fast |
 | Core clock insertion from u_phy1/clk_core_o | <= 3.0 ns | 1.963 ns (own check, OpenRCX, slow); register skew 0.702 ns | 1.971 ns | 1.971 ns |
-| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | not run on r27 (the sign-off's clocks check passed, clock slew 85.954 ps at the typical corner) | 139.4 ps slow | 287.1 ps slow |
+| Clock-pin slew, every clock pin with the SRAMs' (own script on the sign-off's SPEF) | <= 150 ps | not run on r28 (the sign-off's clocks check passed, clock slew 85.954 ps at the typical corner) | 139.4 ps slow | 287.1 ps slow |
 | Cross-ring latency (bench figure cross_latency_cycles) | <= 12 core cycles | 11 | 11 | 11 |
 | Line rate, minimum frames on all four ports (bench figure line_rate_pct) | 100% | 100 | 100 | 100 |
 | Starting utilization | 53% | 53.0% after placement (r08); 57.3% final (own check) | 57.4% | 57.0% final |
@@ -38,43 +38,44 @@ flat level, so its flat timing is the sign-off's own timing of that level.
 
 ## Status
 
-The design is **not signed off**. No run has given SIGNOFF PASS. r27, `make signoff FLOW_CORES=12` on a clean clone
-of cc9a777 with no hand step, the first layout of the current RTL, ended with **SIGNOFF FAIL** (22 passed; failed:
-slack; open: gatesim, routing, power, ir, parasitics and electrical; runs/r27_run.rst,
-runs/r27_signoff_excerpt.txt). slack failed on setup in the func mode at the slow corner, -0.0527 ns on one
-endpoint (port 3 egress, slot_queued[3] to cross_reserve[9]), and on the two pending hold rows of r26, under which
-nothing failed any more: hold is met in both modes at every corner (+0.0510 ns shift fast, +0.1012 ns func fast),
-with the second ECO pass of the hold kind in the chain. drc passed 3 of 3 and lvs 25 of 25. gatesim, routing,
+The design is **not signed off**. No run has given SIGNOFF PASS. r28, `make signoff FLOW_CORES=12` on a clean clone
+of ff93058 with no hand step, the newest layout of the current RTL (that of cc9a777), ended with **SIGNOFF OPEN**
+(runs/r28_run.rst, runs/r28_signoff_excerpt.txt). slack passed 39 of 39: setup +0.1695 ns (func, slow) and hold
++0.0738 ns (shift, fast), met in both modes at every corner. drc passed 3 of 3 and lvs 25 of 25. gatesim, routing,
 power, ir and parasitics are open only on their 'tool:' rows; electrical is open on its slew rows, which at the
 slow corner hold, beside the 16 lane pins of the 'tool:' reason, one design miss (u_pad_test_mode/p2c, see Open).
 All seven own checks and the pads-open run passed.
 
-Since ff93058 the ECO chain ends with setup passes (flow/flow.mk, target eco-setup): on a copy of r27's routed
-database one such pass, with a 0.2 ns margin, read setup +0.1695 ns and hold +0.1012 ns (func) and +0.0958 ns
-(shift) by the ECO's own extraction (trial r27v, runs/r27_run.rst, section 4). Run r28, a clean run of ff93058, is
-the clean run with that pass; its figures are not in this README.
+r27 (cc9a777), the clean run before it, repeated by r28 up to the end of the ECO's hold pass, ended with SIGNOFF FAIL
+on setup (-0.0527 ns, func slow, one endpoint) and on the two pending hold rows under which nothing failed any more
+(runs/r27_run.rst). ff93058 added the setup passes at the end of the ECO chain (flow/flow.mk, target eco-setup) and
+took those rows out; in r28 one pass with a 0.2 ns margin took that endpoint from -0.0527 to +0.1695 ns.
 
 r24 (52f34ed), the last clean run of the RTL before the mends, ended with SIGNOFF OPEN, open only on its pending rows
 (the 'tool:' rows and the density row that it still carried), with setup +0.1319 ns and hold +0.0562 ns
-(runs/r24_run.rst; its stage results are r23's). The RTL was frozen at ccf5119. Two changes followed: 0d5daed removes
+(runs/r24_run.rst; its stage results are r23's). Every check that r24's whole sign-off and its pads-open run passed
+passes on r28 (hold at the fast corner in both modes included), and r28 passes drc as well. The RTL was frozen at
+ccf5119. Two changes followed: 0d5daed removes
 the analog supply pads' logic ports, and e4792dd, 8b91ae0 and cc9a777 mend four faults (below). The die outline is
 3240 x 3240 um with a 2520 um core (Lockyer-QBOX specification, section 11.1).
 
 Closed:
 
 - `make signoff` from a clean checkout reaches the sealed GDS, the whole sign-off with `--record`, the pads-open run
-  and the own checks with no hand step (r27, cc9a777, 3 h 31 min to the sealed GDS at 12 threads; r26, r23, r22,
-  r21 and r20 likewise).
-- Setup in both modes at every corner on r26 (+0.0674 ns func slow), r23 (+0.1319 ns) and r22 (+0.0676 ns; r21
-  -0.1667 ns), after the rebuffer chain links are taken out at global route (3e3b777: the stage ends at -0.04 ns
-  against r22's -0.29 ns) and the design and setup repair in the ECO's func step (ccd9702). r27 misses it by
-  0.0527 ns (see Open).
-- Hold in both modes at every corner on r27 (worst +0.0510 ns, shift fast; +0.1012 ns func fast), the first clean
-  run with the second ECO pass of the hold kind (a0434d4), and on r21 to r24, the clean runs of the RTL before the
+  and the own checks with no hand step (r28, ff93058, 3 h 50 min to the sealed GDS at 12 threads with the setup
+  pass; r27 3 h 31 min; r26, r23, r22, r21 and r20 likewise).
+- Setup in both modes at every corner on r28 (+0.1695 ns func slow), the layout of the current RTL, r26 (+0.0674 ns),
+  r23 (+0.1319 ns) and r22 (+0.0676 ns; r21 -0.1667 ns), after the rebuffer chain links are taken out at global
+  route (3e3b777: the stage ends at -0.04 ns against r22's -0.29 ns), the design and setup repair in the ECO's func
+  step (ccd9702) and, since ff93058, the setup passes with a 0.2 ns margin at the end of the ECO chain, whose
+  repaired nets read 0.08 to 0.10 ns worse once routed than the repair's estimate. r27, without those passes,
+  missed it by 0.0527 ns.
+- Hold in both modes at every corner on r28 (worst +0.0738 ns, shift fast; +0.1012 ns func fast) and r27
+  (+0.0510 ns), the clean runs with the second ECO pass of the hold kind (a0434d4), and on r21 to r24, the clean runs of the RTL before the
   mends (r23: worst +0.0562 ns; r22 +0.0314 ns; r21 +0.0395 ns; r14b, before the fix, -0.152 ns), by the egress
   SRAMs on the gate copy of their feeding registers and the hold ECO in the chain. r26, without the second pass,
   missed it at the fast corner (-0.0068 ns func, -0.0352 ns shift).
-- Density: drc passes 3 of 3 on r27 and on r26, the first clean run with the fourth fill (6190f9b, Metal3 gap fill kept
+- Density: drc passes 3 of 3 on r28, r27 and on r26, the first clean run with the fourth fill (6190f9b, Metal3 gap fill kept
   0.43 um from other Metal3, integration notes, section 8.1); r23 had missed M3Fil.h at 24.805% and 24.575% in
   the two windows that hold part of a PHY.
 - Output load: no cell output over its Liberty capacitance limit (r22: key_addr_q[3]/Q of the ring-0 table at
@@ -122,34 +123,28 @@ Closed:
 - The scan chain heads: in the func mode scan_in is bounded by set_max_delay with scan_en holding SCE at 0, which
   the placement check asks for, with its reason (runs/closure_checks.rst).
 - The final netlist's bench (24 items), power (378.6 mW) and core IR drop (0.832%), by the sign-off on a copy with
-  the analog supply pad pins open (`make signoff-pads-open`, r27; r26 377.4 mW and 0.844%); see the 'tool:' rows
+  the analog supply pad pins open (`make signoff-pads-open`, r28 and r27; r26 377.4 mW and 0.844%); see the 'tool:' rows
   below.
-- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r27.
+- Hand-off views (`make handoff`), built from r14c (runs/handoff_checks.rst); not rebuilt from r20 to r28.
 
 Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 
-- Setup on r27, the layout of the current RTL: -0.0527 ns in the func mode at the slow corner, one endpoint (port 3
-  egress, slot_queued[3] to cross_reserve[9], 7.43 ns of logic with weak buffers on long nets). The ECO's setup
-  repair reached +0.034 ns by its own estimate and read -0.07 ns once routed; a pass with the same 0.05 ns margin on
-  a copy read -0.03 ns (trial r27s). Since ff93058 the chain ends with up to two setup passes with a 0.2 ns margin
-  while the ECO's own extraction reads setup below zero; one such pass on a copy of r27's database read +0.1695 ns
-  (trial r27v, runs/r27_run.rst, section 4). No clean run with it has finished yet.
-- The test-mode pad's core-side pin on r27: u_pad_test_mode/p2c reads 1.279 ns of slew at the slow corner in both
+- The test-mode pad's core-side pin on r28 and r27: u_pad_test_mode/p2c reads 1.279 ns of slew at the slow corner in both
   modes, against the sg13g2_io Liberty's default_max_transition of 1.2 ns, a design miss (r26 and r24 were within
   the limit). It drives phy_hold, constant under both modes' case analysis, whose two upper tree buffers lie 1.5
   and 1.9 mm from the pad. The sign-off's electrical slew rows at the slow corner count it among 17 pins, and their
   'tool:' pending rows, written for the 16 lane pins, cover the whole item, so the check shows it only as open.
   flow/pad_drive.tcl (e8ed268), called in the ECO's func step, buffers the p2c pin of every input pad over 1.2 ns less the
   design margin; on the trial copy r27v the pin then read 0.1989 ns by the ECO's own extraction, setup and hold
-  unchanged (runs/r27_run.rst, section 5). No clean run has it yet; r28 (ff93058) does not.
-- 'tool:' rows, open in the same way on r27, r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
+  unchanged (runs/r27_run.rst, section 5). No clean run has it yet; r28 (ff93058) came before it.
+- 'tool:' rows, open in the same way on r28, r27, r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
-  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r27); routing's
+  final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r28); routing's
   top_layer counts the signal ports on the bond pads' TopMetal2 (`make check-routing-layers` stands in, passing on
-  r27); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
-  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r27).
+  r28); the 16 lane nets are extracted only in part because their bond-pad pin is joined inside the kit's cells, so
+  the lane pins read 200 ns of slew (`make check-lanes` stands in, passing on r28).
 - Release 1.0 (r14c): its release run ended with SIGNOFF FAIL on its rows (runs/r14c_release_excerpt.txt); no
-  release is built from r20 to r27. With the capacitance row removed, every check of r23 that did not pass stands
+  release is built from r20 to r28. With the capacitance row removed, every check of r23 that did not pass stands
   on a pending row, so a release run, which allows nothing open, would not pass either.
 - Known weaknesses, found by review, by the models or by probes, and not changed: an INSERTED way is never replaced
   before it expires, so a table holds about 512 crossings per expiry window; the 5-tick entry lifetime covers a
@@ -198,7 +193,10 @@ flow threads beside run r26 on a new 15-core machine; and on a clean clone of 59
 second hold pass in the flow) in 19 minutes (function group 3.7, late clear 0.9, placement 9.7, early run 1.9, scan
 shift 1.5) at 8 flow threads with the machine to itself; and on a clean clone of 2510d5f (the fourth RTL mend and
 its bench case), 8 of 8 steps in about 21 minutes (function group 5.6, placement 10.5) at 4 flow threads beside
-run r27.
+run r27; and on a clean clone of a5871de (the ECO's setup passes and pad buffer), at 3 flow threads beside run r28,
+where six steps passed (function group 5.2, late clear 1.5, placement 12.6, early run 2.6) and the PHY arc check and
+the scan shift stopped at once because that launch had left the machine's PDK_ROOT out of the environment; both
+passed when run again in the same clone with it.
 
 Other targets:
 
