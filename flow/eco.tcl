@@ -237,10 +237,13 @@ if { $mode eq "func" } {
   # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
   # is applied here at the slow one, whose slews are the larger
   ::clock_slew_buffers 0.15 eco
-  # Input pads whose p2c pin is over the sg13g2_io Liberty's 1.2 ns less
-  # the design margin (flow/pad_drive.tcl)
-  source $::env(PROJECT_DIR)/flow/pad_drive.tcl
-  ::pad_drive_buffers [expr {1.2 * (100 - $::env(QBOX_ECO_DESIGN_MARGIN)) / 100.0}] eco
+  # The nets that the design repair leaves alone, those held constant by
+  # the case analysis and those driven by an input pad, against Liberty's
+  # limits less the design margin at the slow corner (flow/held_drive.tcl).
+  # No design-wide slew or capacitance limit is set in this session before
+  # it, so the limits it reads are Liberty's.
+  source $::env(PROJECT_DIR)/flow/held_drive.tcl
+  ::held_drive_buffers slow $::env(QBOX_ECO_DESIGN_MARGIN) eco
 }
 estimate_parasitics -placement
 eco_read_spef $mode
@@ -373,3 +376,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 eco_extract ${mode}_after
 eco_read_spef ${mode}_after
 eco_report "after"
+if { $mode eq "func" } {
+  # The held nets again, listed only: the sign-off's electrical item judges them
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  ::held_drive_buffers slow 0 eco_after 1
+}
