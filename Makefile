@@ -41,6 +41,11 @@ late-clear:
 check-phy-arcs:
 	sta -exit scripts/check_phy_arcs.tcl
 
+# The ECO's repair of held nets on a small placed netlist
+.PHONY: check-held-nets
+check-held-nets:
+	openroad -no_init -exit scripts/check_held_nets.tcl
+
 # Scan shift through the four chains of the placed netlist
 scan-shift:
 	bash scripts/scan_shift.sh

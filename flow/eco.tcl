@@ -237,13 +237,6 @@ if { $mode eq "func" } {
   # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
   # is applied here at the slow one, whose slews are the larger
   ::clock_slew_buffers 0.15 eco
-  # The nets that the design repair leaves alone, those held constant by
-  # the case analysis and those driven by an input pad, against Liberty's
-  # limits less the design margin at the slow corner (flow/held_drive.tcl).
-  # No design-wide slew or capacitance limit is set in this session before
-  # it, so the limits it reads are Liberty's.
-  source $::env(PROJECT_DIR)/flow/held_drive.tcl
-  ::held_drive_buffers slow $::env(QBOX_ECO_DESIGN_MARGIN) eco
 }
 estimate_parasitics -placement
 eco_read_spef $mode
@@ -274,6 +267,11 @@ if { $mode eq "func" && $kind eq "full" } {
   set_max_transition 100 [current_design]
   set_max_capacitance 100 [current_design]
   repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
+  # The nets that the case analysis holds constant, which the repair above
+  # leaves alone, repaired with the same limits and margins
+  # (flow/held_nets.tcl)
+  source $::env(PROJECT_DIR)/flow/held_nets.tcl
+  ::held_repair slow $::env(QBOX_ECO_DESIGN_MARGIN) eco
   # Drivers whose extracted load the repair left above Liberty's limit less
   # the same margin are sized up (flow/cap_drivers.tcl). On r22's routed
   # database the repair left key_addr_q[3]/Q of the ring-0 table at
@@ -377,8 +375,10 @@ eco_extract ${mode}_after
 eco_read_spef ${mode}_after
 eco_report "after"
 if { $mode eq "func" } {
-  # The held nets again, listed only: the sign-off's electrical item judges them
+  # The held nets against Liberty's limits, listed only: the sign-off's
+  # electrical item judges them
+  source $::env(PROJECT_DIR)/flow/held_nets.tcl
   set_max_transition 100 [current_design]
   set_max_capacitance 100 [current_design]
-  ::held_drive_buffers slow 0 eco_after 1
+  ::held_nets_over slow 0 eco_after
 }

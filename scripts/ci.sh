@@ -35,6 +35,9 @@ step function make function
 # PHY views as the timer reads them
 step phy-arcs make check-phy-arcs
 
+# The ECO's repair of held nets on a small placed netlist
+step held-nets make check-held-nets
+
 # Four-state reset simulation
 step xcheck make xcheck
 

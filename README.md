@@ -134,8 +134,8 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
   the limit). It drives phy_hold, constant under both modes' case analysis, whose two upper tree buffers lie 1.5
   and 1.9 mm from the pad. The sign-off's electrical slew rows at the slow corner count it among 17 pins, and their
   'tool:' pending rows, written for the 16 lane pins, cover the whole item, so the check shows it only as open.
-  flow/held_drive.tcl, called in the ECO's func step, buffers at its driver every net that the case analysis holds
-  constant or an input pad drives, where a pin is over its Liberty slew or capacitance limit less the design margin.
+  flow/held_nets.tcl, called in the ECO's func step after the design repair, repairs the nets that the case analysis
+  holds constant, which that repair leaves alone, with the same Liberty limits and margins (`make check-held-nets`).
   No finished layout has it yet: r28 (ff93058) came before it.
 - 'tool:' rows, open in the same way on r28, r27, r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
@@ -204,7 +204,7 @@ Other targets:
 |---|---|
 | `make bench` | sign-off groups lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages into build/flow; `make cts` ends with the shift-mode repair (flow/shift_repair.tcl) |
-| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish`, followed by a second pass of the hold kind and then, while the func step's own extraction reads setup below zero, up to two passes of the full kind with a 0.2 ns setup margin (`make eco-setup`); the func step also buffers, at its driver, each net held constant by the case analysis or driven by an input pad that is over a Liberty slew or capacitance limit (flow/held_drive.tcl) |
+| `make eco` | timing ECO on the routed database (flow/eco.tcl): first the removal of rebuffer chain links with a reroute of the merged nets, then shift then func mode, against OpenRCX parasitics at three corners: hold in both, and in the func mode clock-pin slew, design and setup repair before the hold repair (`ECO_KIND=hold` leaves out the chain removal, the design and the setup repair); in the chain of `make finish`, followed by a second pass of the hold kind and then, while the func step's own extraction reads setup below zero, up to two passes of the full kind with a 0.2 ns setup margin (`make eco-setup`); the func step's design repair is run a second time with the case analysis lifted, for the nets that it holds constant (flow/held_nets.tcl) |
 | `make gds` | final GDS with the kit's seal ring and the fill (build/flow/.../6_final_sealed.gds) |
 | `make handoff` | hand-off set in build/handoff: sealed GDS, DEF, LEF abstract, Liberty models of both modes at three corners, netlists, SPEF per corner, one SDC per mode, PHY views, pad-to-lead list with its check, SHA-256 manifest, read-back (`make handoff-files FLOW_RESULTS=...` on an existing result) |
 | `make signoff-pads-open` | the sign-off's gatesim, power and ir on a copy of the final database with the analog supply pad pins open (scripts/open_analog_pads.tcl) |
