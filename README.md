@@ -45,6 +45,8 @@ of ff93058 with no hand step, the newest layout of the current RTL (that of cc9a
 power, ir and parasitics are open only on their 'tool:' rows; electrical is open on its slew rows, which at the
 slow corner hold, beside the 16 lane pins of the 'tool:' reason, one design miss (u_pad_test_mode/p2c, see Open).
 All seven own checks and the pads-open run passed.
+r29, a clean `make signoff` of 852d3b9 begun to show the ECO's held-net repair in a finished layout, was stopped
+after its ECO, before the sealed GDS and the sign-off (see Open).
 
 r27 (cc9a777), the clean run before it, repeated by r28 up to the end of the ECO's hold pass, ended with SIGNOFF FAIL
 on setup (-0.0527 ns, func slow, one endpoint) and on the two pending hold rows under which nothing failed any more
@@ -129,14 +131,16 @@ Closed:
 
 Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 
-- The test-mode pad's core-side pin on r28 and r27: u_pad_test_mode/p2c reads 1.279 ns of slew at the slow corner in both
-  modes, against the sg13g2_io Liberty's default_max_transition of 1.2 ns, a design miss (r26 and r24 were within
-  the limit). It drives phy_hold, constant under both modes' case analysis, whose two upper tree buffers lie 1.5
-  and 1.9 mm from the pad. The sign-off's electrical slew rows at the slow corner count it among 17 pins, and their
-  'tool:' pending rows, written for the 16 lane pins, cover the whole item, so the check shows it only as open.
-  flow/held_nets.tcl, called in the ECO's func step after the design repair, repairs the nets that the case analysis
-  holds constant, which that repair leaves alone, with the same Liberty limits and margins (`make check-held-nets`).
-  No finished layout has it yet: r28 (ff93058) came before it.
+- The test-mode pad's core-side pin: on r28 and r27, u_pad_test_mode/p2c reads 1.279 ns of slew at the slow corner in
+  both modes, against the sg13g2_io Liberty's default_max_transition of 1.2 ns, a design miss. It drives phy_hold,
+  which the case analysis holds constant in both modes, so the ECO's design repair left the net alone. The
+  sign-off's electrical slew rows at the slow corner count it among 17 pins, and their 'tool:' pending row, written
+  for the 16 lane pins, covers the whole item, so the check shows it only as open. Since 852d3b9 the ECO's func
+  step repairs every net that the case analysis holds constant (flow/held_nets.tcl, `make check-held-nets`). The
+  last finished layout is r28, of commit ff93058, which came before it. r29, a clean `make signoff` of 852d3b9,
+  was stopped at the end of the working session after its ECO, before the sealed GDS and the sign-off
+  (runs/r29_run.rst): its func step found one held net over its limits, repaired it, and its own extraction then
+  read no held net over at the slow corner. That is not the sign-off's reading, so the miss stays open.
 - 'tool:' rows, open in the same way on r28, r27, r26, r24 and r23 with signoff 1.6d: the sign-off builds its gate-level model of
   sg13g2_IOPadAnalog from the kit's Liberty function "(pad)", which reads 'assign n = n' on each analog rail, so the
   final netlist's gatesim, power and ir do not build (`make signoff-pads-open` stands in, passing on r28); routing's
@@ -169,7 +173,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off groups lock, design, bench, mutants and coverage, the PHY arc check, the four-state reset
+It runs the sign-off groups lock, design, bench, mutants and coverage, the PHY arc check, the held-net check (`make check-held-nets`), the four-state reset
 simulation (`make xcheck`), the late port clear simulation (`make late-clear`), the flow through placement without the setup repair (`make place PLACE_REPAIR=0`) with
 its checks, `signoff run --early` on the placed database, the floorplan check (`make check-floorplan`) and the scan
 shift simulation. It passed on a clean clone of 1b3bb5a in 30 minutes (function group 6.9, placement 16.5, early
@@ -196,7 +200,9 @@ its bench case), 8 of 8 steps in about 21 minutes (function group 5.6, placement
 run r27; and on a clean clone of a5871de (the ECO's setup passes and pad buffer), at 3 flow threads beside run r28,
 where six steps passed (function group 5.2, late clear 1.5, placement 12.6, early run 2.6) and the PHY arc check and
 the scan shift stopped at once because that launch had left the machine's PDK_ROOT out of the environment; both
-passed when run again in the same clone with it.
+passed when run again in the same clone with it. On a clean clone of 852d3b9 (the held-net repair and its check), 9 of 9 steps
+passed in 33.5 minutes (function group 7.6, held nets 0.02, late clear 2.3, placement 17.6, early run 3.2, scan shift
+2.3) at 3 flow threads beside run r29.
 
 Other targets:
 
@@ -225,10 +231,10 @@ a cache folder.
 | tb/ | testbench, PHY simulation model, reference model of the forwarding rules, four-state and scan shift benches |
 | constraints/ | SDC of the func and shift modes |
 | views/ | PHY abstract (LEF) and Liberty, generated by scripts/gen_phy_views.py |
-| flow/ | ORFS configuration and the project's hooks: pad ring, floorplan, macros, power grid and analog straps, placement repair, clock trunk and trees, routing |
+| flow/ | ORFS configuration and the project's hooks: pad ring, floorplan, macros, power grid and analog straps, placement repair, clock trunk and trees, routing, timing ECO; flow/unused/ holds the ECO's pad buffer of e8ed268, which runs at that commit and is outside the build and CI |
 | signoff/ | sign-off configuration, locked limits, open items |
 | model/ | Murphi models |
 | doc/ | specification and notes (reStructuredText) |
 | runs/ | run table (runs.csv), run records and the layout pictures |
 | scripts/ | CI script, own checks, PHY view and GDS generators, GDS finishing |
-| tests/ | test inputs written by the project (cases/), the late port clear checker and its cell models (late_clear/) |
+| tests/ | test inputs written by the project (cases/), the late port clear checker and its cell models (late_clear/), the small placed netlist of the held-net check (held_nets/) |
