@@ -176,6 +176,14 @@ export QBOX_CHAIN_SPAN_UM = 100
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export QBOX_ANTENNA_ITER_GRT        = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Diodes beside every SRAM and PHY pin and every cell input that they drive
+# (flow/macro_diodes.tcl): within this distance of a block pin (the rows
+# stop MACRO_PLACE_HALO from each block) or of a load cell
+export QBOX_DIODE_HALO_UM  = 40
+export QBOX_DIODE_BLOCK_UM = 80
+export QBOX_DIODE_GATE_UM  = 30
+# The ten SRAMs and two PHYs
+export QBOX_DIODE_BLOCKS   = 12
 
 # The serial lanes, drawn at the floorplan as special wires, become their
 # nets' routed wiring once detailed routing is done (flow/lanes.tcl)

@@ -294,6 +294,12 @@ if { $mode eq "func" && $kind eq "full" } {
 # Hold buffers may not take setup below zero (repair_timing's default)
 repair_timing -hold -hold_margin $::env(QBOX_ECO_HOLD_MARGIN) -verbose -skip_buffer_removal
 
+# The diodes beside the macro pins and the cells they drive
+# (flow/macro_diodes.tcl): a repair may have put a buffer between a pin and
+# its diode or a new cell on a block's output
+source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
+::macro_diodes eco_$mode
+
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -313,6 +319,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+::macro_diodes_report eco_$mode
 
 # Nets whose pins changed or moved lose their wiring. The repair itself
 # already took the wiring off each net whose connections it changed.

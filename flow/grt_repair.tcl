@@ -96,6 +96,17 @@ report_worst_slack -min
 report_tns
 check_placement -verbose
 
+# A diode beside each pin of the SRAMs and PHYs and beside each cell input
+# that they drive (flow/macro_diodes.tcl), before the antenna rounds, which
+# see no metal or gate inside a macro
+source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
+global_route -start_incremental
+::macro_diodes grt
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_diodes.rpt
+::macro_diodes_report grt
+
 repair_antennas -iterations $::env(QBOX_ANTENNA_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
