@@ -46,6 +46,11 @@ check-phy-arcs:
 check-held-nets:
 	openroad -no_init -exit scripts/check_held_nets.tcl
 
+# The flow's diode step beside the SRAM and PHY pins on a small netlist
+.PHONY: check-macro-diodes
+check-macro-diodes:
+	openroad -no_init -exit scripts/check_macro_diodes.tcl
+
 # Scan shift through the four chains of the placed netlist
 scan-shift:
 	bash scripts/scan_shift.sh

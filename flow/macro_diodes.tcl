@@ -196,16 +196,25 @@ proc ::macro_diodes { tag } {
 
   # Own diodes that no pin takes go first, so that a repair's leftovers do
   # not load the nets
+  # New names continue after the highest one in use, so that no name of a
+  # removed diode comes back on another net
   set removed 0
+  set index 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [string first $prefix $name] == 0 && ![dict exists $taken $name] } {
+    if { [string first $prefix $name] != 0 } {
+      continue
+    }
+    set number [string range $name [string length $prefix] end]
+    if { [string is digit -strict $number] && $number >= $index } {
+      set index [expr {$number + 1}]
+    }
+    if { ![dict exists $taken $name] } {
       odb::dbInst_destroy $inst
       incr removed
     }
   }
 
-  set index 0
   set added 0
   foreach entry $missing {
     lassign $entry key p

@@ -38,6 +38,9 @@ step phy-arcs make check-phy-arcs
 # The ECO's repair of held nets on a small placed netlist
 step held-nets make check-held-nets
 
+# The flow's diode step beside the SRAM and PHY pins on a small netlist
+step macro-diodes make check-macro-diodes
+
 # Four-state reset simulation
 step xcheck make xcheck
 
