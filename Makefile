@@ -77,6 +77,27 @@ check-analog:
 check-lanes:
 	$(PYTHON_EXE) scripts/check_lanes_gds.py $(SEALED_GDS)
 
+# Antenna ratios of the sealed GDS with the SRAMs' metal and gates, each
+# diffusion counted from the layer that joins it (scripts/check_antenna_gds.py)
+ANTENNA_THREADS ?= 4
+.PHONY: check-antenna-gds check-antenna-gds-test
+check-antenna-gds:
+	$(PYTHON_EXE) scripts/check_antenna_gds.py $(SEALED_GDS) --top qbox_chip \
+	  --work $(abspath $(BUILD))/antenna_gds/chip --threads $(ANTENNA_THREADS)
+
+# The same check on two small layouts: a gate on a long Metal2 strip must
+# fail, the same with a diode beside it must pass
+ANTENNA_TEST := $(abspath $(BUILD))/antenna_gds/test
+check-antenna-gds-test:
+	rm -rf $(ANTENNA_TEST)
+	$(PYTHON_EXE) scripts/antenna_test_gds.py $(ANTENNA_TEST)
+	$(PYTHON_EXE) scripts/check_antenna_gds.py $(ANTENNA_TEST)/good.gds --top top --work $(ANTENNA_TEST)/good --threads 2
+	@if $(PYTHON_EXE) scripts/check_antenna_gds.py $(ANTENNA_TEST)/bad.gds --top top --work $(ANTENNA_TEST)/bad --threads 2; then \
+	  echo "check-antenna-gds-test: FAIL the layout without a diode passed"; exit 1; \
+	else \
+	  echo "check-antenna-gds-test: PASS the layout without a diode failed, the one with a diode passed"; \
+	fi
+
 # No signal wiring on TopMetal1 or TopMetal2 of the final database
 check-routing-layers:
 	CHECK_ODB=$(FINAL_ODB) CHECK_ITEMS=routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
@@ -86,7 +107,7 @@ check-routing-layers:
 # target fails if any of them failed.
 own-checks:
 	@failed=0; \
-	for target in check-clock-tree check-analog check-lanes check-routing-layers scan-shift xcheck late-clear; do \
+	for target in check-clock-tree check-analog check-lanes check-routing-layers check-antenna-gds scan-shift xcheck late-clear; do \
 	  if $(MAKE) --no-print-directory $$target SCAN_ODB=$(FINAL_ODB); then \
 	    echo "own-checks: $$target PASS"; \
 	  else \
