@@ -21,16 +21,23 @@
 # A net's core-cell driver within the same distance of the pin protects it
 # as a diode would (tie cells beside the tied SRAM pins), and any
 # sg13g2_antennanp on the net within that distance counts, the
-# repair_antennas diodes as well; each pin takes its own diode. The serial
-# lane nets (special wiring, flow/analog.tcl and flow/lanes.tcl) are left
-# out.
+# repair_antennas diodes as well; each pin takes its own diode.
+# Nets joined to a pad cell are left out: the serial lanes (special wiring,
+# flow/analog.tcl and flow/lanes.tcl), the PHYs' analog rails and the
+# reference clock. The PHY pins of those nets face the pads, where the
+# PHY's keep-out leaves no row within the distance, and the keep-out's
+# routing obstruction (Metal1 to Metal4, flow/macros.tcl) lets a wire reach
+# a PHY pin only on Metal5, the top routing layer, so the pad's driver is
+# joined to the PHY's gate from the first layer that reaches it.
 #
 # ::macro_diodes adds what is missing and removes this file's own diodes
 # (names qbox_mdiode_*) that no pin takes any more, e.g. after a repair put
 # a buffer between a pin and its diode; the caller legalizes and routes.
 # ::macro_diodes_report changes nothing and lists the pins with no diode
-# within the distance; it stops the flow if any is left after the caller's
-# legalization, since the layout would then carry the fault.
+# within the distance (after the caller's legalization, a diode that the
+# legalizer put farther away); with strict set it stops if there is one.
+# The flow lists them only: the GDS check (make check-antenna-gds) judges
+# the layout.
 
 namespace eval ::qbox_diodes {
   variable master_name sg13g2_antennanp
@@ -78,7 +85,7 @@ proc ::qbox_diodes::pins { } {
         continue
       }
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || [regexp $lane_re [$net getName]] } {
+      if { $net eq "NULL" || [$net isSpecial] || [regexp $lane_re [$net getName]] || [on_pad $net] } {
         continue
       }
       set io [$iterm getIoType]
@@ -100,6 +107,16 @@ proc ::qbox_diodes::pins { } {
     utl::error FLW 320 "macro_diodes: $blocks hardened blocks found, not $::env(QBOX_DIODE_BLOCKS)"
   }
   return $pins
+}
+
+# Whether a pad cell is on the net
+proc ::qbox_diodes::on_pad { net } {
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # The core-cell driver of a net, or NULL
@@ -125,6 +142,7 @@ proc ::qbox_diodes::match { pins } {
   }]]
   foreach entry $order {
     lassign $entry key p
+    set key [string range $key 2 end]
     lassign $p iterm kind net at radius anchor
     set driver [core_driver $net]
     if { $driver ne "NULL" && $kind eq "block_input" } {
@@ -245,9 +263,9 @@ proc ::macro_diodes { tag } {
   return $added
 }
 
-# Lists the pins with no diode or driver within the distance; stops the
-# flow if any, unless warn_only is set
-proc ::macro_diodes_report { tag { warn_only 0 } } {
+# Lists the pins with no diode or driver within the distance; stops if
+# there is one and strict is set
+proc ::macro_diodes_report { tag { strict 0 } } {
   set pins [::qbox_diodes::pins]
   lassign [::qbox_diodes::match $pins] matched missing taken
   set worst 0.0
@@ -265,7 +283,7 @@ proc ::macro_diodes_report { tag { warn_only 0 } } {
     lassign $entry key p
     puts "macro_diodes_report: $tag: no diode beside $key (net [[lindex $p 2] getName])"
   }
-  if { [llength $missing] > 0 && !$warn_only } {
+  if { [llength $missing] > 0 && $strict } {
     utl::error FLW 322 "macro_diodes: $tag: [llength $missing] block pins or block-driven inputs have no diode beside them"
   }
   return [llength $missing]

@@ -3,11 +3,11 @@
 # The diode step of the flow (flow/macro_diodes.tcl) on a small netlist
 # ============================================================================
 # tests/macro_diodes/macro_diodes.v: one RM_IHPSG13_1P_256x16_c2_bm_bist,
-# rows cut 40 um around it as in flow/rows.tcl. Its 25 input pins whose
+# rows cut 40 um around it as in flow/rows.tcl. Its 24 input pins whose
 # drivers are far from it (or absent) and the 3 core cell inputs that its
 # outputs drive must each get a diode of their own within the step's
 # distance, on the pin's net; the enable pin, whose tie cell stands beside
-# it, must get none. Then two repairs are imitated: a diode moved 500 um
+# it, and the clock pin, whose net an input pad drives, must get none. Then two repairs are imitated: a diode moved 500 um
 # away, and a buffer put between a data pin and its diode; the step must
 # remove the two diodes that no pin takes and add two beside the pins.
 # MACRO_DIODES_SKIP=1 leaves the first call of the step out, and the check
@@ -20,6 +20,7 @@ set sram RM_IHPSG13_1P_256x16_c2_bm_bist
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
 read_lef $kit_sram/lef/$sram.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit_sram/lib/${sram}_slow_1p08V_125C.lib
@@ -40,6 +41,7 @@ proc place_at { name x y { status PLACED } } {
 }
 # SRAM pins along its bottom edge at y 500 um
 place_at u_ram 400 500 FIRM
+place_at u_pad_clk 0 900 FIRM
 cut_rows -halo_width_x 40 -halo_width_y 40
 foreach {name x y} {b0 150 150 b1 160 150 b2 170 150 b3 180 150 b4 190 150 b5 200 150 b6 210 150 b7 220 150
                      bd 230 150 g0 900 200 g1 950 250 g2 1000 300} {
@@ -93,7 +95,7 @@ proc diodes_beside { inst_name pin_name radius } {
 }
 
 set protected {}
-foreach pin {A_CLK A_ADDR[0] A_ADDR[1] A_ADDR[2] A_ADDR[3] A_ADDR[4] A_ADDR[5] A_ADDR[6] A_ADDR[7]} {
+foreach pin {A_ADDR[0] A_ADDR[1] A_ADDR[2] A_ADDR[3] A_ADDR[4] A_ADDR[5] A_ADDR[6] A_ADDR[7]} {
   lappend protected [list u_ram $pin 80]
 }
 for { set i 0 } { $i < 16 } { incr i } {
@@ -110,15 +112,16 @@ if { [info exists ::env(MACRO_DIODES_SKIP)] && $::env(MACRO_DIODES_SKIP) } {
   set added [::macro_diodes check]
 }
 detailed_placement
-expect "$added diodes added (28 expected)" [expr {$added == 28}]
-expect "[llength [diodes]] diodes in the design (28 expected)" [expr {[llength [diodes]] == 28}]
+expect "$added diodes added (27 expected)" [expr {$added == 27}]
+expect "[llength [diodes]] diodes in the design (27 expected)" [expr {[llength [diodes]] == 27}]
 foreach p $protected {
   lassign $p inst pin radius
   set n [diodes_beside $inst $pin $radius]
   expect "$inst/$pin has $n diode(s) of its net within $radius um after legalization (1 expected)" [expr {$n == 1}]
 }
 expect "u_ram/A_MEN, tied beside, has no diode" [expr {[diodes_beside u_ram A_MEN 1000] == 0}]
-expect "the report finds no pin without a diode" [expr {[catch {::macro_diodes_report check} missing] == 0 && $missing == 0}]
+expect "u_ram/A_CLK, on a pad's net, has no diode" [expr {[diodes_beside u_ram A_CLK 1000] == 0}]
+expect "the report finds no pin without a diode" [expr {[catch {::macro_diodes_report check 1} missing] == 0 && $missing == 0}]
 
 # A repair moves the diode of A_ADDR[3] 500 um away
 set iterm [[$block findInst u_ram] findITerm {A_ADDR[3]}]
@@ -141,13 +144,13 @@ $din1 connect $new_net
 [$buf findITerm A] connect $old_net
 [$buf findITerm X] connect $new_net
 expect "the report finds the two pins without a diode" \
-  [expr {[catch {::macro_diodes_report moved 1} missing] == 0 && $missing == 2}]
-expect "the report stops the flow on them" [expr {[catch {::macro_diodes_report moved}] == 1}]
+  [expr {[catch {::macro_diodes_report moved} missing] == 0 && $missing == 2}]
+expect "the strict report stops on them" [expr {[catch {::macro_diodes_report moved 1}] == 1}]
 
 set added [::macro_diodes repaired]
 detailed_placement
 expect "$added diodes added after the repairs (2 expected)" [expr {$added == 2}]
-expect "[llength [diodes]] diodes in the design (28 expected: 2 unused removed)" [expr {[llength [diodes]] == 28}]
+expect "[llength [diodes]] diodes in the design (27 expected: 2 unused removed)" [expr {[llength [diodes]] == 27}]
 expect "the moved diode $moved_name is removed" [expr {[$block findInst $moved_name] eq "NULL"}]
 foreach pin {A_ADDR[3] A_DIN[1]} {
   set n [diodes_beside u_ram $pin 80]
@@ -161,7 +164,7 @@ foreach other [$old_net getITerms] {
 }
 expect "$left diode(s) left on the net in front of the new buffer (0 expected)" [expr {$left == 0}]
 expect "the report finds no pin without a diode after the repairs" \
-  [expr {[catch {::macro_diodes_report repaired} missing] == 0 && $missing == 0}]
+  [expr {[catch {::macro_diodes_report repaired 1} missing] == 0 && $missing == 0}]
 check_placement -verbose
 
 if { $failures > 0 } {
