@@ -400,7 +400,9 @@ Liberty                           the clock pins' insertion follow the real macr
 Analog drop and TopMetal2 check   The straps end at the macro's avdd and avss pins, and wide
                                   TopMetal2 inside the macro counts for TM2.bR
 Antenna                           The lane and digital pins carry an assumed diffusion area
-                                  (2.8 um2 on Metal5) in the abstract
+                                  (2.8 um2 on Metal5) in the abstract, and its GDS holds no
+                                  gate or diffusion; ``make check-antenna-gds`` reads the
+                                  macro's own metal, gates and diffusion in the merged GDS
 ================================  ==============================================================
 
 9. Hand-off views
@@ -496,7 +498,12 @@ routing: top layer (tool)         23 signal nets counted above Metal5    The che
                                                                          shapes. No signal wire is drawn above Metal5
 ================================  =====================================  ================================================
 
-The antenna row was removed, because r14c leaves no net over the ratio.
+The antenna row was removed, because r14c leaves no net over the ratio in
+the sign-off's antenna item, which reads check_antennas on the routed
+wires. That item sees neither the metal nor the gates inside the SRAMs and
+counts a driver on layers below the one that joins it; the GDS check that
+does not (``make check-antenna-gds``) was written later and was not run on
+r14c.
 The project's own checks pass on r14c, with a clock insertion of 1.971 ns,
 analog drops of 9.56 mV (avss) and 4.45 mV (avdd) and 16 of 16 lanes
 continuous in the sealed GDS. On r14c the hand-off netlist with its slow

@@ -144,7 +144,11 @@ qbox_chip:drc                     4 density items: M2Fil.h and M3Fil.h   The PHY
 ================================  =====================================  ================================================
 
 The antenna row was removed, because r14c leaves no net over the ratio
-(r14b: fanout_phy_hold_5_net at 227.60 against 200 on Metal3). The fix that
+in the sign-off's antenna item (r14b: fanout_phy_hold_5_net at 227.60
+against 200 on Metal3). That item reads check_antennas, which sees neither
+the metal nor the gates inside the SRAMs; the GDS check that does
+(``make check-antenna-gds``) was written after this release and was not run
+on r14c. The fix that
 follows for the hold row is to run the ECO's extraction with the sign-off's
 rules and via resistances.
 
