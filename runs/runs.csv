@@ -33,3 +33,4 @@ r27s,eco (trial),5_2_route,2520,-0.03,-0.05,0.10,0,0,,,,,"not a clean run: a thi
 r27v,eco (trial),5_2_route,2520,0.1695,0.00,0.1012,0,0,,,,,"not a clean run: make eco-setup of ff93058 (12 threads) on a copy of r27's routed database after its hold pass: one pass of the full kind with the 0.2 ns setup margin, 15 cells sized up, 2 setup, 1 design and 1 hold buffer; +0.178 ns by the repair's estimate, +0.1695 ns once routed by the ECO's own extraction, func hold +0.1012 ns, shift hold +0.0958 ns; eco-setup stopped after one pass; not finished or signed off; see runs/r27_run.rst"
 r28,full,6_final (sealed),2520,0.1695,0.00,0.0738,0,0,,2063240,57.3,80844,"make signoff on a clean clone of ff93058 (the RTL of cc9a777; r27's flow with the setup passes of eco-setup and without the two pending hold rows), no hand step: every stage up to the ECO's hold pass with r27's figures; eco-setup read -0.0527 ns and ran one pass with the 0.2 ns margin (15 cells sized up, 2 setup, 1 design and 1 hold buffer), +0.1695 ns and hold +0.1012 ns by the ECO's own extraction; sealed GDS in 3 h 50 min; sign-off SIGNOFF OPEN, 23 passed, open only on the 'tool:' rows: slack 39 of 39, setup +0.1695 ns (func slow), hold +0.0738 ns (shift fast); drc 3 of 3, lvs 25 of 25; electrical 17 pins at the slow corner, the 17th a design miss (u_pad_test_mode/p2c 1.279 ns against 1.2 ns) under the slew rows; all seven own checks pass; pads-open 24/5/6 at 378.6 mW; see runs/r28_run.rst"
 r29,full (stopped),5_4_eco_func,2520,-0.0463,-0.05,0.0103,0,0,,,,,"make signoff on a clean clone of 852d3b9 (r28's flow with the ECO's held-net repair, flow/held_nets.tcl), no hand step, stopped at 07:35 in the shift step of the ECO's hold pass when the working session ended: no sealed GDS, no sign-off; figures are the ECO's own extraction after its first func step; that step found phy_hold over its limits (u_pad_test_mode/p2c 1.2830 ns against 1.2 ns less 10%), repaired it with the case analysis lifted (6 buffers in 10 nets, 1 resized), and read 0 held nets over Liberty's limits after routing; see runs/r29_run.rst"
+r30,full,6_final (sealed),2520,0.0905,0.00,0.0939,0,0,,2070130,,80844,"make signoff on a clean clone of 2f661cf fast-forwarded to 198e614 before global route (the files read by every stage are 198e614's: r29's flow with the diode step of flow/macro_diodes.tcl), no hand step; sealed GDS in 3 h 06 min; sign-off SIGNOFF OPEN, 23 passed, open only on the 'tool:' rows: slack 39 of 39, setup +0.0905 ns (func slow), hold +0.0939 ns (shift fast); drc 3 of 3, lvs 25 of 25; electrical 16 lane pins only; pads-open 24/5/6 at 378.68 mW; own checks 7 of 8: make check-antenna-gds fails with 6 gates (ring-1 status SRAM address pins at 260.1 and 220.1, one flop input at 200.2, against 200); see runs/r30_run.rst"
