@@ -4,10 +4,11 @@ r30: make signoff from a clean clone of 2f661cf, fast-forwarded to 198e614
 Run r30 is `make signoff FLOW_CORES=12` on a clean clone of 2f661cf with an
 empty build folder (/var/cache/qbox/r30), started at 20:15 and run with no
 hand step and nothing else on the machine but short checks. While synthesis
-and the floorplan ran, the clone was fast-forwarded twice, to 097535b and
-then to 198e614; those commits change flow/macro_diodes.tcl, which the flow
-first reads at global route (21:07 log), and scripts, tests and the Makefile,
-none of which the stages before it read. So every stage ran the files of
+and the floorplan ran, the clone was fast-forwarded three times, to
+097535b, 2f20ede and 198e614; those commits change flow/macro_diodes.tcl,
+which the flow first reads at global route (21:07 log), and scripts, tests,
+the CI script and the Makefile (the own checks' list with
+check-antenna-gds), none of which the stages before it read. So every stage ran the files of
 198e614. Its flow is r29's (852d3b9: the ECO's held-net repair) with the
 diode step of flow/macro_diodes.tcl at global route and in each ECO repair
 step. Log times: placement 20:27, tree and shift repair 20:36, global route
