@@ -11,8 +11,8 @@
 #   gate; a diode goes on the cell itself, for the legalizer to place beside
 #   it;
 # - in a hardened block, every signal input whose pin box lies within
-#   QBOX_ANTENNA_BLOCK_UM of the gate (on r30 the listed gates stood 44 um
-#   inside the ring-1 status SRAM from its address pins) and whose net has
+#   QBOX_ANTENNA_BLOCK_UM of the gate (an SRAM's input gates stand tens of
+#   um inside it from the pin) and whose net has
 #   no diode within QBOX_DIODE_BLOCK_UM of the pin; a diode goes outside the
 #   block's halo straight out from the pin (as flow/macro_diodes.tcl places
 #   one). A pin that has such a diode is listed and left.

@@ -3,21 +3,15 @@
 # Antenna repair to the LEF's cumulative ratio less a margin
 # ============================================================================
 # The kit's antenna deck measures a gate's area on the GDS, and a cell's
-# LEF ANTENNAGATEAREA can be the larger: on r30's final layout the deck read
-# 200.2 (limit 200) from Metal3 up on the SCD gate of
-# u_core/g_port[0].u_tx/shift[61] (LEF 0.2262 um2), where check_antennas read
-# 197.70 for the same net and layers. repair_antennas' -ratio_margin does
-# not make it take such a net: on r30's databases it found the same
-# violations (155 after a new global route, 0 on the routed database) with
-# margins of 0, 10 and 50 percent.
+# LEF ANTENNAGATEAREA can be the larger (the scan flop's SCD gate), so a
+# repair to exactly the LEF ratio leaves no margin. repair_antennas'
+# -ratio_margin does not change which nets it takes.
 # ::antenna_margin_repair lowers each routing layer's cumulative area ratio
 # (ANTENNACUMAREARATIO, 200 on Metal1 to TopMetal2) by QBOX_ANTENNA_MARGIN
 # percent in this session's technology, runs repair_antennas with the
 # given arguments and sets every ratio back, so that no database written
 # afterwards holds the lowered ratios. The ratio for a net with a diffusion
-# (ANTENNACUMDIFFAREARATIO) is left as it is. On r30's routed database the
-# lowered ratio (180) made check_antennas list 53 nets, _139058_ (that SCD
-# pin) among them, against 0.
+# (ANTENNACUMDIFFAREARATIO) is left as it is.
 
 proc ::antenna_margin_repair { args } {
   set margin $::env(QBOX_ANTENNA_MARGIN)

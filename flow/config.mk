@@ -178,9 +178,12 @@ export QBOX_ANTENNA_ITER_GRT        = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # The first round after global routing and after each ECO step's detailed
 # routing repairs to the LEF's cumulative ratio less this margin (percent,
-# flow/antenna_margin.tcl): the kit's deck, on the GDS's gate areas, read
-# 200.2 on r30 where check_antennas read 197.70.
+# flow/antenna_margin.tcl): the kit's deck reads some gates' areas from the
+# GDS smaller than their LEF areas, so an exact repair leaves no margin.
 export QBOX_ANTENNA_MARGIN          = 10
+# Nets that a repair may set dont_touch when it stops on one whose global
+# route it cannot read (RSZ-0074, flow/rsz_retry.tcl), in one command
+export QBOX_RSZ_RETRIES             = 5
 # Diodes beside every SRAM and PHY pin and every cell input that they drive
 # (flow/macro_diodes.tcl): within this distance of a block pin (the rows
 # stop MACRO_PLACE_HALO from each block) or of a load cell

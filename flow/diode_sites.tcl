@@ -3,23 +3,20 @@
 # Fixed antenna diodes beside the input pins of the hardened blocks
 # ============================================================================
 # Each input pin of an SRAM or PHY (CLASS BLOCK) gets a diode of its own,
-# sg13g2_antennanp named qbox_pdiode_<n>, fixed (FIRM) on the free row site nearest
-# to the pin (Manhattan distance from the pin's centre), before any
+# sg13g2_antennanp named qbox_pdiode_<n>, fixed (FIRM) on the free row site
+# nearest to the pin (Manhattan distance from the pin's centre), before any
 # standard cell is placed. The rows stop MACRO_PLACE_HALO from every block
 # (flow/rows.tcl), so the diode stands in the first rows outside the halo,
-# where neither the placer nor a legalizer can move it; diodes that the
-# legalizer placed after global routing stood up to 146 um from their pins
-# in the channels between the SRAMs. n is the pin's index among every input
-# pin of every block, sorted by instance and pin name, so a pin always finds
-# its diode by name (flow/macro_diodes.tcl reconnects it to the pin's net
-# after each repair that put a buffer in front of the pin).
+# where neither the placer nor a legalizer can move it. n is the pin's
+# index among every input pin of every block, sorted by instance and pin
+# name, so a pin always finds its diode by name (flow/macro_diodes.tcl
+# reconnects it to the pin's net after each repair that put a buffer in
+# front of the pin).
 # Pins on special nets, on the serial lanes or on a net joined to a pad are
 # left out, as in flow/macro_diodes.tcl, and so are clock pins (USE CLOCK):
-# on r31 the clock tree builder took the fixed diode beside each SRAM clock
-# pin as a macro sink of its own (the transmit clock nets' macro sinks went
-# from 1 to 2), and u_phy2/tx_clk_o then drove 240 fF against its 200 fF at
-# the slow corner. The diode step of flow/macro_diodes.tcl, after the tree,
-# serves the clock pins as it did on r30.
+# a diode on a clock pin's net before the clock tree is built would count
+# as a sink of the tree. The diode step of flow/macro_diodes.tcl, after the
+# tree, serves the clock pins.
 # A pin with no free site within QBOX_DIODE_BLOCK_UM stops the flow (FLW 323).
 
 namespace eval ::qbox_diode_sites {

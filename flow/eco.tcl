@@ -245,6 +245,9 @@ if { $step eq "antenna" } {
   ::antenna_gate_diodes $::env(QBOX_ANTENNA_GATES)
 } else {
   source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+  # Each repair goes on past a net whose global route it cannot read
+  # (flow/rsz_retry.tcl)
+  source $::env(PROJECT_DIR)/flow/rsz_retry.tcl
 
   # The clock buffers go in before the estimate: with a global-route one, the
   # resizer's legalization after insert_buffer stopped with a floating-point
@@ -282,7 +285,7 @@ if { $step eq "antenna" } {
   if { $mode eq "func" && $kind eq "full" } {
     set_max_transition 100 [current_design]
     set_max_capacitance 100 [current_design]
-    repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
+    ::rsz_retry repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
     # The nets that the case analysis holds constant, which the repair above
     # leaves alone, repaired with the same limits and margins
     # (flow/held_nets.tcl)
@@ -303,12 +306,12 @@ if { $step eq "antenna" } {
     set_max_transition 1.2 [current_design]
     set_max_capacitance 0.2 [current_design]
     set_max_fanout 8 [current_design]
-    repair_timing -setup -setup_margin $::env(QBOX_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
+    ::rsz_retry repair_timing -setup -setup_margin $::env(QBOX_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
       -skip_buffer_removal -skip_gate_cloning
   }
 
   # Hold buffers may not take setup below zero (repair_timing's default)
-  repair_timing -hold -hold_margin $::env(QBOX_ECO_HOLD_MARGIN) -verbose -skip_buffer_removal
+  ::rsz_retry repair_timing -hold -hold_margin $::env(QBOX_ECO_HOLD_MARGIN) -verbose -skip_buffer_removal
 }
 
 # The diodes beside the macro pins and the cells they drive

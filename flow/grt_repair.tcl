@@ -35,10 +35,13 @@ report_tns
 # database with 5 rounds it ended in 27 minutes. The incremental route that
 # follows has its own 50 rounds for what is left.
 grt::set_congestion_iterations 5
-repair_design -verbose
+# Each repair goes on past a net whose global route it cannot read
+# (flow/rsz_retry.tcl)
+source $::env(PROJECT_DIR)/flow/rsz_retry.tcl
+::rsz_retry repair_design -verbose
 ::grt_reroute design
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+::rsz_retry repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 ::grt_reroute setup
 puts "grt_repair: after setup"
 report_worst_slack -max
@@ -73,7 +76,7 @@ foreach round {1 2} {
   if { $round == 2 } {
     break
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  ::rsz_retry repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   ::grt_reroute setup$round
   puts "grt_repair: after setup $round"
   report_worst_slack -max
@@ -86,7 +89,7 @@ foreach round {1 2} {
 # RepairHold::makeHoldDelay), a few minutes a buffer on r14.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -skip_buffer_removal
+::rsz_retry repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_hold.rpt
 estimate_parasitics -global_routing

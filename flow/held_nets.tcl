@@ -133,6 +133,8 @@ proc ::held_case_commands { } {
   return $commands
 }
 
+source [file join [file dirname [info script]] rsz_retry.tcl]
+
 proc ::held_repair { scene margin_pct prefix } {
   set before [::held_nets_over $scene $margin_pct $prefix]
   if { $before == 0 } {
@@ -147,7 +149,7 @@ proc ::held_repair { scene margin_pct prefix } {
     puts "$prefix: case analysis lifted: set_case_analysis $value $objects"
     eval unset_case_analysis $objects
   }
-  repair_design -verbose -slew_margin $margin_pct -cap_margin $margin_pct
+  ::rsz_retry repair_design -verbose -slew_margin $margin_pct -cap_margin $margin_pct
   foreach command $commands {
     lassign $command value objects
     eval set_case_analysis $value $objects
