@@ -93,27 +93,30 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set run_order [lsort -real -index 1 $run_order]
   set run_order [lsort -integer -index 0 $run_order]
 
+  # A synchronizer's first stage never ends a run: at the chain's end
+  # scan_out would see a crossing, and between runs its output would also
+  # feed the lockup latch, where the crossing check wants it to feed its
+  # own second stage alone. The last other flop of the run moves to the
+  # run's end.
   set members {}
   foreach run $run_order {
-    foreach inst $runs([lindex $run 2]) {
-      lappend members $inst
-    }
-  }
-
-  # A synchronizer's first stage never ends a chain, because scan_out
-  # would then see a crossing. The last ordinary flop of the final run
-  # moves to the end.
-  set tail [lindex $members end]
-  if { [string match *meta* [$tail getName]] } {
-    for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
-      set candidate [lindex $members $i]
-      if { [[$candidate findITerm CLK] getNet] == [[$tail findITerm CLK] getNet]
-           && ![string match *meta* [$candidate getName]] } {
-        set members [lreplace $members $i $i]
-        lappend members $candidate
-        break
+    set run_members $runs([lindex $run 2])
+    if { [string match *meta* [[lindex $run_members end] getName]] } {
+      set moved 0
+      for {set i [expr {[llength $run_members] - 2}]} {$i >= 0} {incr i -1} {
+        set candidate [lindex $run_members $i]
+        if { ![string match *meta* [$candidate getName]] } {
+          set run_members [lreplace $run_members $i $i]
+          lappend run_members $candidate
+          set moved 1
+          break
+        }
+      }
+      if { !$moved } {
+        utl::error FLW 332 "scan_stitch: chain $k: the run of clock net [lindex $run 2] holds only synchronizer first stages"
       }
     }
+    lappend members {*}$run_members
   }
   lappend chains $members
 }
