@@ -192,12 +192,6 @@ export QBOX_DIODE_BLOCK_UM = 80
 export QBOX_DIODE_GATE_UM  = 30
 # The ten SRAMs and two PHYs
 export QBOX_DIODE_BLOCKS   = 12
-# The antenna step after the finish stage (flow/antenna_gates.tcl): a
-# standard cell's inputs within this distance (um) of the one nearest to a
-# listed gate, and a block's inputs within this distance of a listed gate
-export QBOX_ANTENNA_PIN_UM   = 0.3
-export QBOX_ANTENNA_BLOCK_UM = 50
-
 # The serial lanes, drawn at the floorplan as special wires, become their
 # nets' routed wiring once detailed routing is done (flow/lanes.tcl)
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/lanes.tcl

@@ -19,9 +19,6 @@
 # QBOX_ECO_STEP = repair reads it, repairs and routes, writes the database,
 # and only then extracts again for its report.
 #
-# QBOX_ECO_STEP = antenna (after the finish stage, flow/flow.mk) puts a
-# diode beside each gate that the GDS antenna check listed and routes them
-# like a repair, with no timing repair.
 # QBOX_ECO_STEP = chains (first, in the full kind) removes the rebuffer
 # chain links that the repairs before routing left, routes the merged nets
 # again and writes the database; no repair or extraction comes with it.
@@ -220,8 +217,8 @@ if { $step eq "chains" } {
   eco_extract $mode
   puts "eco: parasitics of the routed database written for the $mode repair"
   exit
-} elseif { $step ni {repair antenna} } {
-  utl::error FLW 93 "eco: QBOX_ECO_STEP is '$step', not chains, extract, repair or antenna"
+} elseif { $step ne "repair" } {
+  utl::error FLW 93 "eco: QBOX_ECO_STEP is '$step', not chains, extract or repair"
 }
 # The nets that the repair creates or changes are timed by placement
 # estimates, the rest by the extracted SPEF: the estimate is made first and
@@ -238,81 +235,74 @@ eco_report "before"
 
 lassign [eco_snapshot] cells_before nets_before
 
-if { $step eq "antenna" } {
-  # Diodes beside the gates that the GDS antenna check listed on the
-  # finished layout (flow/antenna_gates.tcl); no timing repair
-  source $::env(PROJECT_DIR)/flow/antenna_gates.tcl
-  ::antenna_gate_diodes $::env(QBOX_ANTENNA_GATES)
-} else {
-  source $::env(PROJECT_DIR)/flow/clock_slew.tcl
-  # Each repair goes on past a net whose global route it cannot read
-  # (flow/rsz_retry.tcl)
-  source $::env(PROJECT_DIR)/flow/rsz_retry.tcl
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+# Each repair goes on past a net whose global route it cannot read
+# (flow/rsz_retry.tcl)
+source $::env(PROJECT_DIR)/flow/rsz_retry.tcl
 
-  # The clock buffers go in before the estimate: with a global-route one, the
-  # resizer's legalization after insert_buffer stopped with a floating-point
-  # exception (dpl::Opendp::pointOffMacro) on the first clock net
-  if { $mode eq "func" } {
-    # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
-    # is applied here at the slow one, whose slews are the larger
-    ::clock_slew_buffers 0.15 eco
-  }
-  estimate_parasitics -placement
-  eco_read_spef $mode
-  # Design repair, then setup, against the extracted wires. On r20 the
-  # routed chip kept misses that the global-route repair had not seen: a
-  # register output with 328 fF against Liberty's 300 fF (the sign-off's
-  # capacitance item), four SRAM A_DIN pins at up to 0.737 ns against the
-  # SRAM's 0.595 ns, and setup at -0.291 ns (TNS -0.59 ns) on the slow corner.
-  # The design repair holds the nets to the sign-off's limits, Liberty's,
-  # less QBOX_ECO_DESIGN_MARGIN percent, and not to the tighter 1.2 ns and
-  # 200 fF that flow/parasitics.tcl sets for the repairs before routing. Two
-  # trials of this func step on r20's routed database, each routed to 0
-  # violations after one antenna round (scratch runs, the ECO's own
-  # extraction after routing):
-  # - with the tighter limits and fanout 8: 97 buffers, 40 resized; every
-  #   sign-off pin over its limit left the violators before routing, but the
-  #   routed chip read -0.300 ns and TNS -7.24 ns, its new worst path through
-  #   a fanout buffer of the repair (fanout29770, sg13g2_buf_1, 0.94 ns with
-  #   171 fF once routed). The repair counts antenna diodes as fanout, which
-  #   the sign-off does not, and Liberty's fanout limit of 8 stays in force
-  #   whatever the SDC sets: 13 such nets in both trials.
-  # - with Liberty's limits less 10%: 22 buffers in 20 nets, 7 resized, 1 pin
-  #   swap and 11 hold buffers; setup -0.160 ns (TNS -2.43 ns), hold +0.07 ns
-  #   at the fast corner; the SRAM pins pass, and the register output still
-  #   reads 330 fF after routing (why the repair left it was not traced).
-  # Gate cloning is left out, as it rewires a driver's loads.
-  if { $mode eq "func" && $kind eq "full" } {
-    set_max_transition 100 [current_design]
-    set_max_capacitance 100 [current_design]
-    ::rsz_retry repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
-    # The nets that the case analysis holds constant, which the repair above
-    # leaves alone, repaired with the same limits and margins
-    # (flow/held_nets.tcl)
-    source $::env(PROJECT_DIR)/flow/held_nets.tcl
-    ::held_repair slow $::env(QBOX_ECO_DESIGN_MARGIN) eco
-    # Drivers whose extracted load the repair left above Liberty's limit less
-    # the same margin are sized up (flow/cap_drivers.tcl). On r22's routed
-    # database the repair left key_addr_q[3]/Q of the ring-0 table at
-    # 301.6 fF (sign-off limit 300 fF); the placement estimate of that net is
-    # 144.7 fF, which is consistent with the repair planning its buffers on
-    # its own estimate of the wire rather than the SPEF. A scratch run of this
-    # step on that database (ECO's own slow SPEF after routing) resized 3
-    # registers, sg13g2_sdfrbpq_1 to _2 (281.3, 301.6 and 292.0 fF), and left
-    # none over 270 fF.
-    source $::env(PROJECT_DIR)/flow/cap_drivers.tcl
-    ::cap_upsize_drivers [lindex $::env(SLOW_LIB_FILES) 0] slow $::env(QBOX_ECO_DESIGN_MARGIN)
-    # Back to the limits of flow/parasitics.tcl for the repairs that follow
-    set_max_transition 1.2 [current_design]
-    set_max_capacitance 0.2 [current_design]
-    set_max_fanout 8 [current_design]
-    ::rsz_retry repair_timing -setup -setup_margin $::env(QBOX_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
-      -skip_buffer_removal -skip_gate_cloning
-  }
-
-  # Hold buffers may not take setup below zero (repair_timing's default)
-  ::rsz_retry repair_timing -hold -hold_margin $::env(QBOX_ECO_HOLD_MARGIN) -verbose -skip_buffer_removal
+# The clock buffers go in before the estimate: with a global-route one, the
+# resizer's legalization after insert_buffer stopped with a floating-point
+# exception (dpl::Opendp::pointOffMacro) on the first clock net
+if { $mode eq "func" } {
+  # 150 ps is the sign-off's clock-pin slew limit at the typical corner; it
+  # is applied here at the slow one, whose slews are the larger
+  ::clock_slew_buffers 0.15 eco
 }
+estimate_parasitics -placement
+eco_read_spef $mode
+# Design repair, then setup, against the extracted wires. On r20 the
+# routed chip kept misses that the global-route repair had not seen: a
+# register output with 328 fF against Liberty's 300 fF (the sign-off's
+# capacitance item), four SRAM A_DIN pins at up to 0.737 ns against the
+# SRAM's 0.595 ns, and setup at -0.291 ns (TNS -0.59 ns) on the slow corner.
+# The design repair holds the nets to the sign-off's limits, Liberty's,
+# less QBOX_ECO_DESIGN_MARGIN percent, and not to the tighter 1.2 ns and
+# 200 fF that flow/parasitics.tcl sets for the repairs before routing. Two
+# trials of this func step on r20's routed database, each routed to 0
+# violations after one antenna round (scratch runs, the ECO's own
+# extraction after routing):
+# - with the tighter limits and fanout 8: 97 buffers, 40 resized; every
+#   sign-off pin over its limit left the violators before routing, but the
+#   routed chip read -0.300 ns and TNS -7.24 ns, its new worst path through
+#   a fanout buffer of the repair (fanout29770, sg13g2_buf_1, 0.94 ns with
+#   171 fF once routed). The repair counts antenna diodes as fanout, which
+#   the sign-off does not, and Liberty's fanout limit of 8 stays in force
+#   whatever the SDC sets: 13 such nets in both trials.
+# - with Liberty's limits less 10%: 22 buffers in 20 nets, 7 resized, 1 pin
+#   swap and 11 hold buffers; setup -0.160 ns (TNS -2.43 ns), hold +0.07 ns
+#   at the fast corner; the SRAM pins pass, and the register output still
+#   reads 330 fF after routing (why the repair left it was not traced).
+# Gate cloning is left out, as it rewires a driver's loads.
+if { $mode eq "func" && $kind eq "full" } {
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  ::rsz_retry repair_design -verbose -slew_margin $::env(QBOX_ECO_DESIGN_MARGIN) -cap_margin $::env(QBOX_ECO_DESIGN_MARGIN)
+  # The nets that the case analysis holds constant, which the repair above
+  # leaves alone, repaired with the same limits and margins
+  # (flow/held_nets.tcl)
+  source $::env(PROJECT_DIR)/flow/held_nets.tcl
+  ::held_repair slow $::env(QBOX_ECO_DESIGN_MARGIN) eco
+  # Drivers whose extracted load the repair left above Liberty's limit less
+  # the same margin are sized up (flow/cap_drivers.tcl). On r22's routed
+  # database the repair left key_addr_q[3]/Q of the ring-0 table at
+  # 301.6 fF (sign-off limit 300 fF); the placement estimate of that net is
+  # 144.7 fF, which is consistent with the repair planning its buffers on
+  # its own estimate of the wire rather than the SPEF. A scratch run of this
+  # step on that database (ECO's own slow SPEF after routing) resized 3
+  # registers, sg13g2_sdfrbpq_1 to _2 (281.3, 301.6 and 292.0 fF), and left
+  # none over 270 fF.
+  source $::env(PROJECT_DIR)/flow/cap_drivers.tcl
+  ::cap_upsize_drivers [lindex $::env(SLOW_LIB_FILES) 0] slow $::env(QBOX_ECO_DESIGN_MARGIN)
+  # Back to the limits of flow/parasitics.tcl for the repairs that follow
+  set_max_transition 1.2 [current_design]
+  set_max_capacitance 0.2 [current_design]
+  set_max_fanout 8 [current_design]
+  ::rsz_retry repair_timing -setup -setup_margin $::env(QBOX_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
+    -skip_buffer_removal -skip_gate_cloning
+}
+
+# Hold buffers may not take setup below zero (repair_timing's default)
+::rsz_retry repair_timing -hold -hold_margin $::env(QBOX_ECO_HOLD_MARGIN) -verbose -skip_buffer_removal
 
 # The diodes beside the macro pins and the cells they drive
 # (flow/macro_diodes.tcl): a repair may have put a buffer between a pin and

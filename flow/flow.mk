@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco eco-steps eco-setup finish eco-antenna gds
+.PHONY: flow-inputs synth floorplan place check-place check-floorplan picture cts shift-repair route eco eco-steps eco-setup finish gds
 
 # Setup repair on the legal placement; CI leaves it out (PLACE_REPAIR=0)
 PLACE_REPAIR ?= 1
@@ -143,39 +143,9 @@ $(PHY_GDS): views/phy_1000bx.lef scripts/gen_phy_gds.py
 finish: eco $(PHY_GDS)
 	$(ORFS) finish
 
-# Antenna ECO on the finished layout: the strict antenna deck
-# (scripts/check_antenna_gds.py, metal and gates inside the SRAMs counted)
-# reads 6_final.gds; if it lists gates, the antenna step of flow/eco.tcl
-# puts a diode beside each of them (flow/antenna_gates.tcl) and routes them,
-# and the finish stage runs again. One round, once for each timing ECO (its
-# stamp is newer). The step writes 5_2_route.odb after the timing ECO, so
-# both stamps are renewed together, and the timing ECO does not start again
-# on its database. make check-antenna-gds judges the sealed GDS.
-ANTENNA_ECO_WORK  := $(abspath $(BUILD))/antenna_gds/eco
-ANTENNA_ECO_GATES := $(ANTENNA_ECO_WORK)/gates.txt
-ANTENNA_ECO_STAMP := $(FLOW_RESULTS)/5_5_eco_antenna.done
-
-eco-antenna: finish
-	@if [ ! -f $(ANTENNA_ECO_STAMP) ] || [ $(ECO_STAMP) -nt $(ANTENNA_ECO_STAMP) ]; then \
-	  rm -f $(ANTENNA_ECO_GATES); \
-	  if $(PYTHON_EXE) scripts/check_antenna_gds.py $(FLOW_RESULTS)/6_final.gds --top qbox_chip \
-	       --work $(ANTENNA_ECO_WORK) --threads $(FLOW_CORES) --gates $(ANTENNA_ECO_GATES); then \
-	    echo "eco-antenna: the deck lists no gate on 6_final.gds; no antenna step"; \
-	  elif [ -s $(ANTENNA_ECO_GATES) ]; then \
-	    $(ECO_ORFS) RUN_LOG_NAME_STEM=5_5_eco_antenna_extract QBOX_ECO_MODE=func QBOX_ECO_STEP=extract && \
-	    $(ECO_ORFS) RUN_LOG_NAME_STEM=5_5_eco_antenna QBOX_ECO_MODE=func QBOX_ECO_STEP=antenna \
-	      QBOX_ANTENNA_GATES=$(ANTENNA_ECO_GATES) && \
-	    touch $(ECO_STAMP) && \
-	    $(ORFS) finish || exit 1; \
-	  else \
-	    echo "eco-antenna: the check failed without a gate list"; exit 1; \
-	  fi; \
-	  touch $(ECO_STAMP) $(ANTENNA_ECO_STAMP); \
-	fi
-
 # Seal ring and fill on the final GDS. Density is judged by the sign-off's
 # drc, which runs the kit's density rules.
-gds: eco-antenna
+gds: finish
 	$(PYTHON_EXE) scripts/finish_gds.py $(FLOW_RESULTS)/6_final.gds -o $(SEALED_GDS) \
 	  --work $(abspath $(BUILD))/gds/finish
 

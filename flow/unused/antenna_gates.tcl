@@ -1,3 +1,7 @@
+# Not in the build or CI: the antenna step after the finish stage (make
+# eco-antenna before make gds, QBOX_ECO_STEP = antenna of flow/eco.tcl, with
+# QBOX_ANTENNA_PIN_UM = 0.3 and QBOX_ANTENNA_BLOCK_UM = 50), which reads the
+# gate list of scripts/check_antenna_gds.py --gates; it runs at a27f057.
 # ============================================================================
 # antenna_gates.tcl
 # Diodes beside the gates that the GDS antenna check lists
