@@ -153,3 +153,70 @@ proc ::cap_upsize_drivers { lib_file scene margin_pct } {
   puts "cap_drivers: $checked nets over [format %.0f [expr {$floor * 1000}]] fF read at $scene, $resized drivers resized, $left left"
   return $resized
 }
+
+# SRAM outputs whose extracted load stays above their limit less a margin
+# get a buffer at the pin.
+#
+# The SRAM views that the flow reads give each output's max_capacitance as
+# "6.4e-14", a value in farads in a library whose unit is the pF, so the
+# flow's timer reads a limit of 6.4e-14 pF on every SRAM output, which no
+# repair can meet; the sign-off holds them to 64 fF (QBOX_SRAM_OUT_CAP_FF).
+# An SRAM cannot be sized up, and the ECO's design repair plans its buffers
+# on its own estimate of the wire, which can lie below the routed load.
+# Every output pin of an instance whose master matches RM_IHPSG13_*, on a
+# signal net whose load at the given scene (the loaded parasitics) exceeds
+# limit_ff less margin_pct percent, gets one buffer_cell at the pin
+# (named from qbox_sramout_ and qbox_sramout_net_, with the number that
+# insert_buffer appends to keep names unique) that
+# takes over every load of the net; the legalizer places it in the rows
+# outside the halo. Returns the number of buffers; the ECO legalizes and
+# routes them like every other change of its repairs.
+proc ::cap_buffer_sram_outputs { scene limit_ff margin_pct buffer_cell } {
+  set block [ord::get_db_block]
+  set scene_obj [sta::find_scene $scene]
+  set keep [expr {1.0 - $margin_pct / 100.0}]
+  set buffers 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match RM_IHPSG13_* $master] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] ne "OUTPUT" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 333 "cap_drivers: SRAM output pin $name not found in the timer"
+      }
+      incr checked
+      set sta_net [get_nets -of_objects $pin]
+      set load_ff [expr {[sta::Net_capacitance $sta_net $scene_obj max] * 1e15}]
+      if { $load_ff <= $limit_ff * $keep } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set n 0
+      while { [$block findInst "qbox_sramout_$n"] ne "NULL" || [$block findNet "qbox_sramout_net_$n"] ne "NULL" } {
+        incr n
+      }
+      insert_buffer -net [get_full_name $sta_net] -buffer_cell $buffer_cell -location [list $x $y] \
+        -buffer_name qbox_sramout_$n -net_name qbox_sramout_net_$n
+      puts "cap_drivers: $name drives [format %.1f $load_ff] fF against $limit_ff fF less $margin_pct%; $buffer_cell inserted at the pin"
+      incr buffers
+    }
+  }
+  if { $checked == 0 } {
+    utl::error FLW 334 "cap_drivers: no SRAM output pin found"
+  }
+  puts "cap_drivers: $checked SRAM output pins read at $scene, $buffers buffers inserted"
+  return $buffers
+}

@@ -184,6 +184,9 @@ export QBOX_ANTENNA_MARGIN          = 10
 # Nets that a repair may set dont_touch when it stops on one whose global
 # route it cannot read (RSZ-0074, flow/rsz_retry.tcl), in one command
 export QBOX_RSZ_RETRIES             = 5
+# The SRAM outputs' capacitance limit (fF), which the sign-off holds them
+# to; the SRAM views give it in farads in a pF library (flow/cap_drivers.tcl)
+export QBOX_SRAM_OUT_CAP_FF         = 64
 # Diodes beside every SRAM and PHY pin and every cell input that they drive
 # (flow/macro_diodes.tcl): within this distance of a block pin (the rows
 # stop MACRO_PLACE_HALO from each block) or of a load cell

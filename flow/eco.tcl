@@ -293,6 +293,8 @@ if { $mode eq "func" && $kind eq "full" } {
   # none over 270 fF.
   source $::env(PROJECT_DIR)/flow/cap_drivers.tcl
   ::cap_upsize_drivers [lindex $::env(SLOW_LIB_FILES) 0] slow $::env(QBOX_ECO_DESIGN_MARGIN)
+  # SRAM outputs likewise, by a buffer at the pin (flow/cap_drivers.tcl)
+  ::cap_buffer_sram_outputs slow $::env(QBOX_SRAM_OUT_CAP_FF) $::env(QBOX_ECO_DESIGN_MARGIN) sg13g2_buf_2
   # Back to the limits of flow/parasitics.tcl for the repairs that follow
   set_max_transition 1.2 [current_design]
   set_max_capacitance 0.2 [current_design]
