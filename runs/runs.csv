@@ -34,3 +34,5 @@ r27v,eco (trial),5_2_route,2520,0.1695,0.00,0.1012,0,0,,,,,"not a clean run: mak
 r28,full,6_final (sealed),2520,0.1695,0.00,0.0738,0,0,,2063240,57.3,80844,"make signoff on a clean clone of ff93058 (the RTL of cc9a777; r27's flow with the setup passes of eco-setup and without the two pending hold rows), no hand step: every stage up to the ECO's hold pass with r27's figures; eco-setup read -0.0527 ns and ran one pass with the 0.2 ns margin (15 cells sized up, 2 setup, 1 design and 1 hold buffer), +0.1695 ns and hold +0.1012 ns by the ECO's own extraction; sealed GDS in 3 h 50 min; sign-off SIGNOFF OPEN, 23 passed, open only on the 'tool:' rows: slack 39 of 39, setup +0.1695 ns (func slow), hold +0.0738 ns (shift fast); drc 3 of 3, lvs 25 of 25; electrical 17 pins at the slow corner, the 17th a design miss (u_pad_test_mode/p2c 1.279 ns against 1.2 ns) under the slew rows; all seven own checks pass; pads-open 24/5/6 at 378.6 mW; see runs/r28_run.rst"
 r29,full (stopped),5_4_eco_func,2520,-0.0463,-0.05,0.0103,0,0,,,,,"make signoff on a clean clone of 852d3b9 (r28's flow with the ECO's held-net repair, flow/held_nets.tcl), no hand step, stopped at 07:35 in the shift step of the ECO's hold pass when the working session ended: no sealed GDS, no sign-off; figures are the ECO's own extraction after its first func step; that step found phy_hold over its limits (u_pad_test_mode/p2c 1.2830 ns against 1.2 ns less 10%), repaired it with the case analysis lifted (6 buffers in 10 nets, 1 resized), and read 0 held nets over Liberty's limits after routing; see runs/r29_run.rst"
 r30,full,6_final (sealed),2520,0.0905,0.00,0.0939,0,0,,2070130,,80844,"make signoff on a clean clone of 2f661cf fast-forwarded to 198e614 before global route (the files read by every stage are 198e614's: r29's flow with the diode step of flow/macro_diodes.tcl), no hand step; sealed GDS in 3 h 06 min; sign-off SIGNOFF OPEN, 23 passed, open only on the 'tool:' rows: slack 39 of 39, setup +0.0905 ns (func slow), hold +0.0939 ns (shift fast); drc 3 of 3, lvs 25 of 25; electrical 16 lane pins only; pads-open 24/5/6 at 378.68 mW; own checks 7 of 8: make check-antenna-gds fails with 6 gates (ring-1 status SRAM address pins at 260.1 and 220.1, one flop input at 200.2, against 200); see runs/r30_run.rst"
+r31,full (hand step),6_final (sealed),2520,-0.13903,,,,0,,,,,"not a clean run: make signoff (12 threads) on a clean clone of ec69468, fast-forwarded to d0b5e3d during placement and to 41d6bc2 during detailed routing; the first layout with the fixed diodes beside the block input pins (flow/diode_sites.tcl); the ECO's second setup pass stopped with RSZ-0074 and, by hand, the ECO's stamp was touched and the make started again on the database of that pass's shift step; the strict antenna deck on 6_final.gds listed no gate; sign-off read in part before the session ended (final verdict, drc and lvs not seen; the run folder was lost with the machine): slack 38 of 39 (setup -0.13903 ns, func slow, port-3 egress), electrical 9 of 19 (u_phy2/tx_clk_o 240 fF against 200 fF, the fixed diodes on the SRAM clock pins counted as tree sinks; an SRAM A_DOUT at 65.46 fF and an A_DIN at 0.612 ns), clocks 10 of 10, antenna 1 of 1; check-antenna-gds on the sealed GDS not seen; see runs/r31_run.rst"
+r32,full,6_final (sealed),2520,0.031492,0.00,0.075997,0,0,,2081160,57.6,80844,"make signoff (14 threads) on a clean clone of a27f057, no hand step: fixed diodes beside the block input pins but the clock pins, antenna rounds to the LEF's ratio less 10%, the repairs' RSZ-0074 retry (not triggered) and the antenna step after the finish stage (the strict deck on 6_final.gds listed no gate); no setup pass; sealed GDS in 2 h 58 min; sign-off SIGNOFF FAIL, 21 passed: slack 39 of 39, setup +0.031492 ns (func slow), hold +0.075997 ns (shift fast); drc 3 of 3, lvs 25 of 25, clocks 10 of 10, antenna 1 of 1; failed crossings (13 of 14: the meta flop of g_port[1] tx FIFO's wr_gray synchronizer feeds the scan lockup latch scan_lockup_0_0) and electrical (an SRAM A_DOUT at 65.63 fF against 64 fF besides the 16 lane pins); lock not applicable in the run, 2 of 2 on its own; own checks 8 of 8, make check-antenna-gds 0 items on the sealed GDS; pads-open 24/5/6 at 378.04 mW; see runs/r32_run.rst"
