@@ -150,7 +150,8 @@ Open (the 'tool:' rows stand in signoff/pending with their figures and causes):
 - Weaknesses of the diode steps: a block clock pin has no fixed diode, and its diode and those beside the core
   cells that a block drives are placed by the legalizer, which may move one beyond reach; each ECO step then
   removes it and adds another. A pin whose core driver lies within 80 um counts as protected without a diode of its
-  own.
+  own. The buffer that the ECO puts at an SRAM output is a core cell that the block drives, so its diode is placed
+  the same way: in the trial on r32's database one of the four had no diode within reach after legalization.
 
 ## Building and testing
 
