@@ -165,11 +165,10 @@ input pins on the same netlist (`make check-diode-sites`), the GDS antenna check
 that must fail and one that must pass (`make check-antenna-gds-test`), the four-state reset simulation (`make
 xcheck`), the late port clear simulation (`make late-clear`), the flow through placement without the setup repair
 (`make place PLACE_REPAIR=0`) with its checks, `signoff run --early` on the placed database, the floorplan check
-(`make check-floorplan`) and the scan shift simulation. The last full run measured here was on a clean clone of
-852d3b9, 9 of 9 steps in 33.5 minutes (function group 7.6, late clear 2.3, placement 17.6, early run 3.2, scan shift
-2.3) at 3 flow threads beside a flow run. Of the steps added since, the diode step and the GDS antenna check were
-run alone on 198e614 and 2f20ede, the fixed diodes and the held-net check on a27f057 (a few seconds each); CI of the
-landed commit is the check of the whole set.
+(`make check-floorplan`) and the scan shift simulation. The last full run measured here was `.ci/run` with an empty
+HOME on a clean clone of 5669eb8: 12 of 12 steps in 21.6 minutes (function group 5.1, late clear 1.8, placement
+10.2, early run 2.2, scan shift 1.9), with the machine otherwise idle; CI of the landed commit is the check of
+the whole set.
 
 Other targets:
 
